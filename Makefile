@@ -78,16 +78,20 @@ model-negative:
 	$(MAKE) -C model negative
 
 # rebuild both levels to GDS and run the sign-off command and the own checks
-# Each level is routed in the variant base and repaired by its ECO stage in the variant eco, which is signed off
-# and handed off. The partition's ECO times the routed base with sign-off's own extraction of it, and the top is
-# built on the views of the partition's eco.
-FINAL = PARTITION_VARIANT=eco TOP_VARIANT=eco
+# Each level is routed in the variant base and repaired by its ECO stage. The partition takes two ECO rounds, each
+# timed with sign-off's own extraction of the round before: eco from base, and eco2 from eco, the round that
+# followed the rebudget of its port constraints. eco2 is signed off and handed off, and the top is built on its
+# views; the top's ECO writes the variant eco.
+FINAL = PARTITION_VARIANT=eco2 TOP_VARIANT=eco
 signoff:
 	$(MAKE) --no-print-directory -j1 partition-final
 	$(SIGNOFF) run signoff/iotlb_partition.toml -D variant=base --only parasitics --out build/signoff/iotlb_partition_base
 	$(MAKE) --no-print-directory -j1 partition-eco PARTITION_VARIANT=eco PARTITION_ECO_FROM=base \
 	  PARTITION_ECO_PARASITICS=$(CURDIR)/build/signoff/iotlb_partition_base/parasitics
-	$(MAKE) --no-print-directory -j1 partition-abstract partition-handoff PARTITION_VARIANT=eco
+	$(SIGNOFF) run signoff/iotlb_partition.toml -D variant=eco --only parasitics --out build/signoff/iotlb_partition_eco
+	$(MAKE) --no-print-directory -j1 partition-eco PARTITION_VARIANT=eco2 PARTITION_ECO_FROM=eco \
+	  PARTITION_ECO_PARASITICS=$(CURDIR)/build/signoff/iotlb_partition_eco/parasitics
+	$(MAKE) --no-print-directory -j1 partition-abstract partition-handoff PARTITION_VARIANT=eco2
 	$(MAKE) --no-print-directory -j1 top-place
 	$(MAKE) --no-print-directory -j1 top-cts
 	$(MAKE) --no-print-directory -j1 top-grt
@@ -95,10 +99,10 @@ signoff:
 	$(MAKE) --no-print-directory -j1 top-final
 	$(MAKE) --no-print-directory -j1 top-eco TOP_VARIANT=eco TOP_ECO_FROM=base
 	$(MAKE) --no-print-directory -j1 handoff $(FINAL)
-	$(MAKE) --no-print-directory reset-x scan-shift $(FINAL) SCAN_ODB=build/iotlb_partition/results/asap7/iotlb_partition/eco/6_final.odb
+	$(MAKE) --no-print-directory reset-x scan-shift $(FINAL) SCAN_ODB=build/iotlb_partition/results/asap7/iotlb_partition/eco2/6_final.odb
 	$(MAKE) --no-print-directory top-scan-check $(FINAL) TOP_SCAN_ODB=build/timmins_iotlb/results/asap7/timmins_iotlb/eco/6_final.odb
 	$(MAKE) --no-print-directory check-levels $(FINAL)
-	$(MAKE) --no-print-directory flat-timing FLAT_ARGS="--top-variant eco --part-variant eco"
+	$(MAKE) --no-print-directory flat-timing FLAT_ARGS="--top-variant eco --part-variant eco2"
 	$(MAKE) --no-print-directory -j1 partition-signoff top-signoff
 
 # collect the top's hand-off views next to the partition's

@@ -65,11 +65,15 @@ set outside [at_mean_arrival clk]
 # band wire between its pin and ours. At SS into 5 fF the buffer takes 37.6 ps, or 39.5 ps
 # with the 5% late derate, and the wire under 1 ps, so the partition budget is 722 + 40 ps.
 # For hold the root port's own minimum is 0, and the buffer adds at least 17.7 ps at FF,
-# or 16.8 ps with the early derate, so 16 ps is used both ways.
+# or 16.8 ps with the early derate, so the first pass used 16 ps both ways.
+# Rebudget: flat timing of the first pass (run 019) read hold on rp_req_header 0.5 to 2.0 ps short in three
+# instances, whose registers are clocked up to 66 ps after the top's reference register at FF, while the setup
+# limit of the group is rp_cpl_ready's logic, not the header bits. The input hold budget moves 10 ps into the
+# partition, which pads the header bits itself; the setup budget and the outputs stay.
 set rp_inputs [get_ports {rp_req_valid rp_req_header[*] rp_cpl_ready}]
 set rp_outputs [get_ports {rp_req_ready rp_cpl_valid rp_cpl_data[*]}]
 set_input_delay {*}$outside -max [expr {722 + 40}] $rp_inputs
-set_input_delay {*}$outside -min 16 $rp_inputs
+set_input_delay {*}$outside -min 6 $rp_inputs
 set_output_delay {*}$outside -max [expr {722 + 40}] $rp_outputs
 set_output_delay {*}$outside -min 16 $rp_outputs
 

@@ -262,8 +262,9 @@ The specification allows a partition insertion delay of 350 ps with 80 ps of ske
 hierarchy. Skew is the spread of clock arrival over registers at the slow corner. The partition tree aims at 320 ps
 and 60 ps, which leaves the top 275 ps from its ``clk`` pin to every partition clock pin, with the eight pins within
 20 ps of each other and 40 ps of skew including OCV between instances. The trunk to an end partition is about 480 um,
-so clock buffers and flops are LVT (named first in the Vt list) and the trunk is routed on M6 and M7 at double width
-and spacing. Every register on a port path must lie within 55 ps (5% of the period) of the mean arrival, so the
+so clock buffers and flops are LVT (named first in the Vt list) and the trunk is routed on M6 and M7 at three
+times the minimum width and double spacing: the plan's double width (64 nm) is an even multiple of the 32 nm minimum,
+which the kit's rules M6.W.3 and M7.W.3 forbid, so the trunk takes the next odd multiple, 96 nm. Every register on a port path must lie within 55 ps (5% of the period) of the mean arrival, so the
 partition tree balances the root-port band and the spine-pin registers to the mean. The macros' clock pins may be
 scheduled early to save hold buffers on their inputs.
 
@@ -334,6 +335,11 @@ Power
 
 The static IR-drop limit of 3% per rail is shared between the levels: 1% inside the partition and 2% in the top's
 grid, which is fed at bump sites on M9 about 50 um apart. Each 256x64 macro draws 3 mW and each register file 2 mW.
+The top's analysis joins a partition's current to the middle of each rectangle of its supply pins, so the
+partition's abstract gives each M6 supply strap twice: whole, for the top's grid builder, and as abutting pieces
+cut midway between the partition's M5 straps, each centred where the partition takes its current from the strap.
+With whole straps alone, all of a partition's current entered the top's grid on one line down its middle (runs 018
+and 021).
 
 Budgets
 -------
@@ -346,6 +352,13 @@ centre ones'. The hold side is the reverse: the centre instances' arbiter regist
 so the minimum budgets are sized for them. Flat timing of both levels with extracted parasitics sets the one
 rebudget, and the budget record lists each port group's budget and its worst flat slack in each instance, before and
 after.
+
+The rebudget (from flat timing run 019) moved 10 ps of the root-port inputs' hold budget into the partition: the
+top's port buffer was first given 16 ps of minimum delay, and the partition now assumes 6 ps. Flat timing had read
+those inputs up to 2.0 ps short of hold at FF in the instances whose registers are clocked latest after the top's
+reference register, and hold inside a block reads 4 to 6 ps worse flat than alone. The group's setup limit is
+``rp_cpl_ready``'s logic into the completion FIFO, which the new hold padding on the header bits does not touch,
+so its setup budget and every other budget stay.
 
 Cell count
 ----------

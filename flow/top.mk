@@ -12,9 +12,9 @@ TOP_STUB    := $(TOP_PROJECT)/build/top_views
 # The flow reads the partition's views where sign-off reads them (signoff/timmins_iotlb.toml), the partition's
 # results folder, once the LEF and all three Liberty files stand there. Until then, as in CI, which synthesizes
 # the top from a clean checkout, it takes the stand-in. The views are only read, never written, from here.
-# TOP_PARTITION_VARIANT names the partition's flow variant whose views the top reads: eco, the routed partition after
-# its ECO stage (partition-eco).
-TOP_PARTITION_VARIANT ?= eco
+# TOP_PARTITION_VARIANT names the partition's flow variant whose views the top reads: eco2, the routed partition after
+# its second ECO round (partition-eco), which followed the rebudget.
+TOP_PARTITION_VARIANT ?= eco2
 PARTITION_ABSTRACT := $(TOP_PROJECT)/build/iotlb_partition/results/asap7/iotlb_partition/$(TOP_PARTITION_VARIANT)
 PARTITION_VIEW_FILES = $(addprefix $(PARTITION_ABSTRACT)/,iotlb_partition.lef \
                        iotlb_partition_slow.lib iotlb_partition_typical.lib iotlb_partition_fast.lib)
@@ -155,7 +155,9 @@ TOP_ECO_FROM        ?= base
 TOP_ECO_SOURCE       = $(TOP_WORK)/results/asap7/timmins_iotlb/$(TOP_ECO_FROM)
 TOP_ECO_SPEF_SLOW   ?= $(TOP_RESULTS)/6_eco_start.spef
 TOP_ECO_SPEF_FAST   ?= $(TOP_RESULTS)/6_eco_start.spef
-TOP_ECO_SLEW_MARGIN ?= 15
+# The slew margin was 15% in run 018, which left 3 pins over the limit at SS after routing, on nets that had been
+# within 85% of it before and that the router lengthened; 25% leaves room for that.
+TOP_ECO_SLEW_MARGIN ?= 25
 TOP_ECO_HOLD_MARGIN ?= 6
 TOP_ECO_PADDING     ?= 2
 TOP_ECO_JUDGE_ONLY  ?= 0
@@ -171,7 +173,7 @@ top-eco:
 	  for ext in odb sdc spef; do cp -p $(TOP_ECO_SOURCE)/6_final.$$ext $(TOP_RESULTS)/6_eco_start.$$ext || exit 1; done; \
 	fi
 	for file in 1_2_yosys.v 1_2_yosys.sdc power_sources.toml clock_period.txt; do \
-	  [ -f $(TOP_RESULTS)/$$file ] || cp -p $(TOP_ECO_SOURCE)/$$file $(TOP_RESULTS)/ || exit 1; \
+	  cp -p $(TOP_ECO_SOURCE)/$$file $(TOP_RESULTS)/ || exit 1; \
 	done
 	$(call TOP_RECORD_VIEWS,eco)
 	$(TOP_RUN) RUN_SCRIPT=$(TOP_PROJECT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=top_eco \

@@ -35,3 +35,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 017_partition_eco,iotlb_partition,final,4.1,0,2.9,,0,5879.6,ECO on run 012; 42994 cells; SIGNOFF PASS
 019_flat_timing_after_eco,timmins_iotlb,flat timing,2.6,0,-2.0,,,,both ECO variants; insertion 528.9 ps; skew 92.0 ps; pins 245.0 to 261.4 ps; hold misses on root-port inputs only
 018_top_eco_signoff,timmins_iotlb,final,10.7,0,1.9,0,40,3665.9,ECO on run 014 with the supply fix; 28837 cells; sign-off FAIL: ir 4.86% and drc M6.W.3/M7.W.3 on the trunk; 3 slew pins open
+020_partition_rebudget_eco,iotlb_partition,final,2.8,0,3.2,,0,5888.4,second ECO round after the rebudget (rp_ input hold 16 to 6 ps); 120 hold buffers; 43114 cells; SIGNOFF PASS
+021_top_ir_pin_model,timmins_iotlb,floorplan what-if,,,,,,,partition current at the middle of whole M6 pin straps: 4.86%/4.66%; pins cut at the M5 straps: 0.37%/0.40%

@@ -2,9 +2,10 @@
 include = "signoff/iotlb_partition.limits.toml"
 design = "designs/iotlb_partition.json"
 
-# Flow variant of the layout (signoff run ... -D variant=NAME): eco, the routed partition after its ECO stage
+# Flow variant of the layout (signoff run ... -D variant=NAME): eco2, the routed partition after its second ECO
+# round, which followed the rebudget
 [vars]
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "build/iotlb_partition/results/asap7/iotlb_partition/$variant/1_2_yosys.v"
@@ -19,11 +20,12 @@ sdc = ["constraints/iotlb_partition_func.sdc"]
 name = "shift"
 sdc = ["constraints/iotlb_partition_shift.sdc"]
 
-# Port budgets of the partition, first pass before the rebudget. Root-port ports carry the top's 722 ps plus
-# its port buffer and band wire; spine ports leave the partition 30% of the period from pin to register.
+# Port budgets of the partition after the rebudget (rp_* input hold from 16 to 6 ps, from flat timing run 019).
+# Root-port ports carry the top's 722 ps plus its port buffer and band wire; spine ports leave the partition 30%
+# of the period from pin to register.
 [[timing.port]]
 name = "rp_*"
-input_ns = [0.016, 0.762]
+input_ns = [0.006, 0.762]
 output_ns = [0.016, 0.762]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 1.5

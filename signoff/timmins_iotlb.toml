@@ -6,7 +6,7 @@ patience = 4
 # Flow variants of the top and of the partition whose views it reads (signoff run ... -D variant=NAME)
 [vars]
 variant = "eco"
-partition_variant = "eco"
+partition_variant = "eco2"
 
 [files]
 synth = "build/timmins_iotlb/results/asap7/timmins_iotlb/$variant/1_2_yosys.v"

@@ -51,5 +51,7 @@ puts "Wrote $lib_file"
 if {$corner eq "slow"} {
   set lef_file $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
   write_abstract_lef -bloat_occupied_layers $lef_file
+  source [file join [file dirname [info script]] partition_lef_supply.tcl]
+  lef_supply_split [ord::get_db_block] $lef_file
   puts "Wrote $lef_file"
 }

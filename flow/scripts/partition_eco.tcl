@@ -26,6 +26,13 @@ if {[env_var_exists_and_non_empty PARTITION_ECO_PARASITICS]} {
 }
 report_parasitic_annotation
 
+# Read the project's constraints again
+# The database carries the constraints of the run that routed it. A round that follows a change of port budgets
+# must repair against the new ones, which refer to this layout's mean clock arrival.
+set ::clock_tree_built 1
+source $::env(PARTITION_SDC)
+set_propagated_clock [all_clocks]
+
 puts "Before the ECO"
 report_worst_slack -max -digits 1
 report_tns -digits 1
@@ -191,4 +198,4 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_eco_start.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

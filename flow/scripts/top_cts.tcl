@@ -280,24 +280,26 @@ foreach group $groups {
 }
 utl::info FLW 987 "Trunk: [llength $::top_clock_trunk_insts] buffers, [llength $::top_clock_trunk_nets] nets; [llength $groups] taps"
 
-# Route the trunk at double width and spacing
+# Route the trunk at three times the minimum width and double spacing
+# The plan asks for double width and spacing, but the kit's rules M6.W.3 and M7.W.3 forbid a width that is an
+# even multiple of the minimum (64 nm broke them in run 018), so the trunk takes the next odd multiple, 96 nm.
 # The rule names M6 and M7 only; MIN_CLK_ROUTING_LAYER = M6 keeps the clock nets that drive no register, the
 # trunk among them, on M6 and M7 in global routing.
 set widths {}
 set spacings {}
 foreach layer_name {M6 M7} {
   set layer [$tech findLayer $layer_name]
-  lappend widths $layer_name [expr {2.0 * [$layer getWidth] / $dbu}]
+  lappend widths $layer_name [expr {3.0 * [$layer getWidth] / $dbu}]
   lappend spacings $layer_name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
-if {[$block findNonDefaultRule TOP_TRUNK_2W2S] eq "NULL"} {
-  create_ndr -name TOP_TRUNK_2W2S -width $widths -spacing $spacings
+if {[$block findNonDefaultRule TOP_TRUNK_3W2S] eq "NULL"} {
+  create_ndr -name TOP_TRUNK_3W2S -width $widths -spacing $spacings
 }
-set ndr [$block findNonDefaultRule TOP_TRUNK_2W2S]
+set ndr [$block findNonDefaultRule TOP_TRUNK_3W2S]
 foreach net $::top_clock_trunk_nets {
   $net setNonDefaultRule $ndr
 }
-utl::info FLW 988 "Rule TOP_TRUNK_2W2S (width $widths, spacing $spacings) on [llength $::top_clock_trunk_nets] trunk nets"
+utl::info FLW 988 "Rule TOP_TRUNK_3W2S (width $widths, spacing $spacings) on [llength $::top_clock_trunk_nets] trunk nets"
 
 # Legalize the new buffers before the builder reads their places
 detailed_placement
