@@ -161,6 +161,10 @@ TOP_ECO_SLEW_MARGIN ?= 25
 TOP_ECO_HOLD_MARGIN ?= 6
 TOP_ECO_PADDING     ?= 2
 TOP_ECO_JUDGE_ONLY  ?= 0
+# Reroute every signal net (1) or only those whose pins changed or moved (0); see top_eco.tcl.
+TOP_ECO_REROUTE_ALL ?= 1
+# The ECO's router runs on its own pinned thread count.
+TOP_ECO_THREADS     ?= 12
 
 TOP_RUN = $(TOP_ORFS) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
 
@@ -176,10 +180,10 @@ top-eco:
 	  cp -p $(TOP_ECO_SOURCE)/$$file $(TOP_RESULTS)/ || exit 1; \
 	done
 	$(call TOP_RECORD_VIEWS,eco)
-	$(TOP_RUN) RUN_SCRIPT=$(TOP_PROJECT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=top_eco \
+	$(TOP_RUN) RUN_SCRIPT=$(TOP_PROJECT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=top_eco NUM_CORES=$(TOP_ECO_THREADS) \
 	  TOP_ECO_SPEF_SLOW=$(TOP_ECO_SPEF_SLOW) TOP_ECO_SPEF_FAST=$(TOP_ECO_SPEF_FAST) \
 	  TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  TOP_ECO_PADDING=$(TOP_ECO_PADDING) TOP_ECO_JUDGE_ONLY=$(TOP_ECO_JUDGE_ONLY)
+	  TOP_ECO_PADDING=$(TOP_ECO_PADDING) TOP_ECO_JUDGE_ONLY=$(TOP_ECO_JUDGE_ONLY) TOP_ECO_REROUTE_ALL=$(TOP_ECO_REROUTE_ALL)
 	if [ "$(TOP_ECO_JUDGE_ONLY)" != 1 ]; then \
 	  $(TOP_ORFS) do-6_report do-gds && cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc; \
 	fi

@@ -163,6 +163,20 @@ foreach net [$block getNets] {
     lappend rerouted $name
   }
 }
+# Reroute every signal net when asked
+# A routed top's detailed router can stop on a pin of an untouched cell that has no access point (DRT-1231), 40
+# minutes into the round, as the second round of run 022 did on a scan-enable pin in the arbiter. With every
+# signal wire destroyed, every pin's access is computed afresh; the router then takes about as long as for the
+# changed nets alone, since it visits the whole die either way.
+if {$::env(TOP_ECO_REROUTE_ALL)} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend rerouted [$net getName]
+    }
+  }
+  set rerouted [lsort -unique $rerouted]
+}
 utl::info FLW 1114 "Cells moved: [dict size $moved], wires destroyed for rerouting: [llength $rerouted]"
 
 # Route the changed nets
