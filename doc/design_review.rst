@@ -70,16 +70,18 @@ repository, and a row whose test or run has not been made yet says so.
        partition tree.
      - serious
      - Partition tree aims at 320 ps and the top at 275 ps, LVT clock buffers and flops, trunk on M6 and M7 at
-       double width and spacing.
-     - Own trunk (run 014): partition clock pins at 245.0 to 261.4 ps at SS in flat timing (runs 015 and 019).
-       The last 40 um to each pin is routed below M6 (open). Double width (64 nm) breaks the kit's rules M6.W.3
-       and M7.W.3, which allow only odd multiples of the minimum width (run 018, open).
+       three times the minimum width (the kit allows only odd multiples, so double width broke M6.W.3 and
+       M7.W.3 in run 018) and double spacing.
+     - Own trunk (run 014): partition clock pins at 245.0 to 261.4 ps at SS in flat timing (runs 015 and 019), and
+       244.7 to 265.4 ps with the wider trunk (run 023), whose spread of 20.7 ps is over the 20 ps aim (open).
+       The last 40 um to each pin is routed below M6 (open).
    * - DR-10
      - M6 and M8 both run horizontally, so the mirrored row's M6 pins are not joined by M8 straps.
      - minor
      - M7 straps over each partition join its M6 pins to the M8 mesh.
-     - Sign-off's grid check of the routed top: every supply net fed and connected, but 104 supply pins of the
-       trunk and tap buffers are on no net (run 014, open).
+     - Sign-off's grid check of the routed top: every supply net fed and connected (runs 018 and 022; the 104
+       trunk and tap buffer supply pins left on no net in run 014 were joined in run 018). The top's static drop
+       with the partitions' current joined along their pins: run 021 (what-if) and run 022 (sign-off).
    * - DR-11
      - A page request dropped on a full buffer with last set leaves its group unanswered.
      - minor

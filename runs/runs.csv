@@ -37,3 +37,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 018_top_eco_signoff,timmins_iotlb,final,10.7,0,1.9,0,40,3665.9,ECO on run 014 with the supply fix; 28837 cells; sign-off FAIL: ir 4.86% and drc M6.W.3/M7.W.3 on the trunk; 3 slew pins open
 020_partition_rebudget_eco,iotlb_partition,final,2.8,0,3.2,,0,5888.4,second ECO round after the rebudget (rp_ input hold 16 to 6 ps); 120 hold buffers; 43114 cells; SIGNOFF PASS
 021_top_ir_pin_model,timmins_iotlb,floorplan what-if,,,,,,,partition current at the middle of whole M6 pin straps: 4.86%/4.66%; pins cut at the M5 straps: 0.37%/0.40%
+022_top_rebuild_eco_signoff,timmins_iotlb,final,10.6,0,6.4,0,0,3610.1,rebuilt on eco2 views with 3x trunk rule and cut supply pins; IR 0.87%/0.90%; DRC clean; 3 slew pins open; SIGNOFF FAIL only on stale pending rows
+023_flat_timing_after_rebudget,timmins_iotlb,flat timing,2.8,0,-4.8,,,,after the rebudget; hold misses on rp_cpl_ready of 4 instances (11 endpoints); pins 244.7 to 265.4 ps (spread 20.7)
