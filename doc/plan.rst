@@ -308,6 +308,27 @@ of setup at SS on this path, and a clock shift about 1.4 ps, while an SLVT port 
 3 to 6 ps of setup for 1 to 2 ps of hold (run 026). The trunk is balanced first, and the last round swaps the port
 and hold buffers of the ``rp*_cpl_ready`` paths to SLVT rather than removing hold buffers.
 
+Top register clock across corners
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top reads the root-port inputs against the register nearest the mean arrival of its own 3,388 ``clk`` registers,
+while flat timing counts from all registers, most of them inside the partitions. After the third ECO round the top's
+mean was 486.5 ps at SS and 311.2 ps at FF, against 488.8 and 322.8 ps over all registers (runs 029 and 030). The
+partitions' clock reaches its registers over the long trunk wires to the eight ``clk`` pins, whose delay is the same
+at both corners, while the top's registers are reached through LVT buffer chains, whose delay shrinks to about 0.61 of
+itself at FF. Trimmed at SS, the top's registers were therefore 12 ps early at FF, and the top read the root-port
+inputs' hold 12 ps worse than flat timing, and their setup about 9 ps better.
+
+Buffers of another delay alone cannot close that: every cell's FF delay is 0.5 to 0.67 of its SS delay. A flavor swap
+moves SS far more than FF, though (LVT to SLVT removes about 39 ps at SS and 11 ps at FF over a register's tree path),
+so the fourth round swaps every buffer of the top's register trees (369, from the tap branches to the leaves) to
+SLVT, which keeps their outlines and wires, and puts back the SS delay with one or two SLVT delay cells
+(``HB1xp67`` to ``HB4xp67``) in each tap chain, chosen tap by tap from measured deltas (run 030). On sign-off's
+extraction of round 3, before routing, the top's mean moves to 489.2 ps at SS and 321.1 ps at FF, the root-port
+completion-ready inputs read hold of 2.7 ps or more at FF and setup of 9.3 ps or more at SS, and the worst hold at
+FF is 0.8 ps, on scan paths inside the arbiter whose taps moved apart by up to 3 ps. Flat timing counts from all
+registers, so it moves by the top's share only. The SLVT cells add about 1.3 points to the top's SLVT share.
+
 Floorplan
 ---------
 

@@ -168,6 +168,10 @@ TOP_ECO_THREADS     ?= 12
 # Clock buffers to swap (instance=master) and buffers to remove before the repair (doc/plan.rst, Clock trunk balance)
 TOP_ECO_SWAPS       ?=
 TOP_ECO_REMOVE      ?=
+# Threshold-voltage flavor (R, L or SL) for every buffer of the top's register trees, and further flavor swaps
+# (instance=master) that keep the cells' wires (doc/plan.rst, Top register clock across corners)
+TOP_ECO_CLOCK_FLAVOR ?=
+TOP_ECO_FLAVOR_SWAPS ?=
 
 TOP_RUN = $(TOP_ORFS) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
 
@@ -187,7 +191,8 @@ top-eco:
 	  TOP_ECO_SPEF_SLOW=$(TOP_ECO_SPEF_SLOW) TOP_ECO_SPEF_FAST=$(TOP_ECO_SPEF_FAST) \
 	  TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  TOP_ECO_PADDING=$(TOP_ECO_PADDING) TOP_ECO_JUDGE_ONLY=$(TOP_ECO_JUDGE_ONLY) TOP_ECO_REROUTE_ALL=$(TOP_ECO_REROUTE_ALL) \
-	  TOP_ECO_SWAPS='$(TOP_ECO_SWAPS)' TOP_ECO_REMOVE='$(TOP_ECO_REMOVE)'
+	  TOP_ECO_SWAPS='$(TOP_ECO_SWAPS)' TOP_ECO_REMOVE='$(TOP_ECO_REMOVE)' \
+	  TOP_ECO_CLOCK_FLAVOR='$(TOP_ECO_CLOCK_FLAVOR)' TOP_ECO_FLAVOR_SWAPS='$(TOP_ECO_FLAVOR_SWAPS)'
 	if [ "$(TOP_ECO_JUDGE_ONLY)" != 1 ]; then \
 	  $(TOP_ORFS) do-6_report do-gds && cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc; \
 	fi

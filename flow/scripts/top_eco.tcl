@@ -46,6 +46,84 @@ proc top_eco_report {label} {
   }
 }
 
+# Change the threshold voltage of named cells, keeping their wires
+# A flavor of the same cell (ASAP7's _R, _L and _SL) has the same outline and pins, so its wires stay valid and
+# the cell is not counted as changed below. TOP_ECO_CLOCK_FLAVOR names the flavor for every buffer of the top's
+# register trees, from the tap branches to the leaves (doc/plan.rst, Top register clock across corners), and
+# TOP_ECO_FLAVOR_SWAPS lists further instance=master pairs. Any pair that is not a flavor of the same cell stops
+# the round.
+proc top_eco_same_footprint {old new} {
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    return 0
+  }
+  set pins [lsort [lmap mterm [$old getMTerms] {$mterm getName}]]
+  return [expr {$pins eq [lsort [lmap mterm [$new getMTerms] {$mterm getName}]]}]
+}
+proc top_eco_flavor_swap {inst master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 1121 "No master $master_name for [$inst getName]"
+  }
+  if {![top_eco_same_footprint [$inst getMaster] $master]} {
+    utl::error FLW 1122 "[$inst getName]: $master_name is not a flavor of [[$inst getMaster] getName]"
+  }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster $master
+  $inst setDoNotTouch $kept
+}
+# The buffers of the top's register trees: the tap branches, the chains and taps, and every buffer below a tap
+proc top_eco_register_tree {block} {
+  set found {}
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clktap_(branch[0-9]+|[0-9]+(_chain[0-9]+|_add[0-9]+_[0-9]+)?)$} [$inst getName]]} {
+      dict set found [$inst getName] $inst
+      if {[regexp {^clktap_[0-9]+$} [$inst getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        dict set found [$inst getName] $inst
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+set flavor_swaps 0
+if {[info exists ::env(TOP_ECO_CLOCK_FLAVOR)] && $::env(TOP_ECO_CLOCK_FLAVOR) ne ""} {
+  set tree [top_eco_register_tree $block]
+  foreach inst $tree {
+    regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] "_ASAP7_75t_$::env(TOP_ECO_CLOCK_FLAVOR)" master_name
+    if {$master_name ne [[$inst getMaster] getName]} {
+      top_eco_flavor_swap $inst $master_name
+      incr flavor_swaps
+    }
+  }
+  utl::info FLW 1123 "Register-tree buffers: [llength $tree], $flavor_swaps swapped to the $::env(TOP_ECO_CLOCK_FLAVOR) flavor"
+  if {[llength $tree] < 100} {
+    utl::error FLW 1124 "Only [llength $tree] register-tree buffers found"
+  }
+}
+foreach pair [expr {[info exists ::env(TOP_ECO_FLAVOR_SWAPS)] ? $::env(TOP_ECO_FLAVOR_SWAPS) : ""}] {
+  lassign [split $pair =] name master_name
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 1125 "TOP_ECO_FLAVOR_SWAPS: no instance $name"
+  }
+  utl::info FLW 1126 "Flavor of $name from [[$inst getMaster] getName] to $master_name"
+  top_eco_flavor_swap $inst $master_name
+  incr flavor_swaps
+}
+
 # Note every cell, its master, place and status, and every net's pins
 set before {}
 foreach inst [$block getInsts] {
