@@ -82,7 +82,7 @@
       "+test=contexts+dr3 +watchdog_us=150",
       "+test=dr6",
       "+test=dr12",
-      "+test=stress +seed=5",
+      "+test=stress+walk_latency+walk_order +seed=5",
       "+test=partitions"
     ]
   },

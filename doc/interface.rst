@@ -283,8 +283,16 @@ invalidation.
      - Written after the clear, and kept, because the IOMMU sent it after the INVALIDATE
    * - At the top level, a WALK_RESPONSE that the IOMMU sends after an INVALIDATE
      - Either of the two rows above, depending on when it reaches the partition. The order of its TRANSLATION and
-       the FLUSH marker on ``rpN_cpl`` is free, and so is whether its line survives the clear. Later lookups are
-       correct either way, because the response reflects the page tables after the invalidation.
+       the FLUSH marker on ``rpN_cpl`` is free, and so is whether its line survives the clear, apart from the case
+       below. Later lookups are correct either way, because the response reflects the page tables after the
+       invalidation.
+
+The top-level outcome is fixed in one case. Port N's partition has nothing else in flight and the IOMMU channels
+carry nothing else. Port N's previous WALK_RESPONSE is accepted on ``iommu_rsp`` at clock edge j and the INVALIDATE
+at edge j+1 or j+2. A WALK_RESPONSE for port N accepted at edge k after that is written before the invalidation when
+k is at most j+9. Its TRANSLATION leaves ahead of the FLUSH marker, and the clear removes its line if the
+invalidation covers it. A WALK_RESPONSE accepted later is written after the partition has taken the invalidation.
+For a global invalidation its TRANSLATION then leaves behind the FLUSH marker and its line stays (run 033).
 
 Disabling a context entry
 -------------------------
@@ -445,6 +453,34 @@ to move.
 The gatherer runs one invalidation at a time, in order. It offers the invalidation to partition N only when every
 walk response for port N that came before it has been accepted at the partition's pins, collects ``inv_done`` from
 all eight partitions, and then sends INVALIDATION_COMPLETE with the invalidation's id.
+
+Walk latency
+------------
+
+A partition reads the entry word of a miss from one register-file port, once to issue its walk and once more to join
+the walk response. Apart from that port the walk path has a fixed latency. While the partition has nothing else in
+flight, no other port uses the IOMMU channels, and ``rpN_cpl_ready`` and ``iommu_req_ready`` are high, you see these
+latencies at the top's pins, counted in clock edges from one transfer to the other (run 033):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 42 16
+
+   * - From
+     - To
+     - Edges
+   * - TRANSLATE on ``rpN_req`` that misses
+     - Its WALK_REQUEST on ``iommu_req``
+     - 10
+   * - WALK_RESPONSE with status success on ``iommu_rsp``
+     - Its TRANSLATION on ``rpN_cpl``
+     - 12
+
+A WALK_RESPONSE for port N that is accepted two edges after a missing TRANSLATE on ``rpN_req`` needs the read port
+in the same cycle as the walk issue of that TRANSLATE. One of the two then waits one cycle, so either the WALK_REQUEST
+leaves after 11 edges or the TRANSLATION after 13. The wait falls on the issue and on the response in turn, so two
+successive meetings at one partition's read port never delay the same side, and neither side waits more than one
+cycle there.
 
 APB registers
 -------------

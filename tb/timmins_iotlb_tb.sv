@@ -816,6 +816,8 @@ module timmins_iotlb_tb;
   `include "top_partitions.svh"
   `include "top_contexts.svh"
   `include "top_walk_tags.svh"
+  `include "top_walk_latency.svh"
+  `include "top_walk_order.svh"
 
   // watchdog
   initial begin
@@ -844,6 +846,8 @@ module timmins_iotlb_tb;
       "partitions": test_partitions();
       "contexts": test_contexts();
       "walk_tags": test_walk_tags();
+      "walk_latency": test_walk_latency();
+      "walk_order": test_walk_order();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -353,6 +353,8 @@ package top_bench_pkg;
     int            prg_serial = 0;
     logic [127:0]  last_translation = '0;
     logic [44:0]   last_vpn = '0;
+    longint        last_translation_cycle = 0;
+    longint        last_flush_cycle = 0;
 
     // expected counters
     int expected_bad_opcode = 0;
@@ -708,6 +710,7 @@ package top_bench_pkg;
       outstanding.delete(tag);
       free_tags.push_back(tag);
       last_translation = cpl;
+      last_translation_cycle = cycle;
       last_vpn = request.vpn;
       translations++;
       status_count[cpl[11:10]]++;
@@ -746,6 +749,7 @@ package top_bench_pkg;
       logic [7:0]   marker;
       logic [127:0] expected;
       marker = cpl[10:3];
+      last_flush_cycle = cycle;
       expected = '0;
       expected[2:0] = CPL_FLUSH;
       expected[10:3] = 8'(flush_count + 1);
@@ -1018,6 +1022,9 @@ package top_bench_pkg;
     longint        last_complete_cycle = 0;
     int            walk_requests = 0;
     int            walk_responses [PORTS] = '{default: 0};
+    longint        walk_request_cycle [PORTS] = '{default: 0};
+    longint        walk_response_cycle [PORTS] = '{default: 0};
+    longint        invalidate_cycle = 0;
 
     // pins
     logic         req_ready = '0;
@@ -1144,6 +1151,7 @@ package top_bench_pkg;
           walk = data[6 +: WALK_REQ_W];
           key = make_key(walk.rid, walk.pasid_valid, walk.pasid);
           walk_requests++;
+          walk_request_cycle[port] = cycle;
           if (data[127:6 + WALK_REQ_W] != '0) begin
             fail($sformatf("WALK_REQUEST from port %0d has reserved bits set: %h", port, data));
           end
@@ -1197,7 +1205,10 @@ package top_bench_pkg;
         $display("trace cycle %0d iommu_rsp %h", cycle, message.data);
       end
       case (message.kind)
-        0: walk_responses[message.port]++;
+        0: begin
+          walk_responses[message.port]++;
+          walk_response_cycle[message.port] = cycle;
+        end
         4: judge[message.port].model.count_event(WORD_DROP_WALK_RSP, 1);
         1: begin
           judge[message.port].model.credit_granted(message.count);
@@ -1210,6 +1221,7 @@ package top_bench_pkg;
           record.inv_number = message.inv_number;
           record.request = message.data[14 +: INV_REQ_W];
           record.sent_cycle = cycle;
+          invalidate_cycle = cycle;
           outstanding.push_back(record);
           foreach (judge[p]) begin
             judge[p].model.invalidation_sent(record.request);
