@@ -85,9 +85,10 @@ model-negative:
 # port constraints; eco2 is signed off and handed off, and the top is built on its views. The top takes eco from
 # base, eco2 from eco, the round that balances the clock trunk, eco3 from eco2, which trades the root-port
 # completion-ready inputs' spare hold for setup, and eco4 from eco3, which makes the top's register trees track the
-# partitions' registers at FF as well as at SS (doc/plan.rst, Clock trunk balance, Root-port hold at the top and
-# Top register clock across corners).
-FINAL = PARTITION_VARIANT=eco2 TOP_VARIANT=eco4
+# partitions' registers at FF as well as at SS, and eco5 from eco4, which routes again three tap nets that eco4
+# left too close to the trunk (doc/plan.rst, Clock trunk balance, Root-port hold at the top and Top register clock
+# across corners).
+FINAL = PARTITION_VARIANT=eco2 TOP_VARIANT=eco5
 TOP_ECO2_SWAPS = clktrunk_col2=BUFx12f_ASAP7_75t_L clktrunk_east=BUFx12f_ASAP7_75t_L \
   clktrunk_col0=BUFx8_ASAP7_75t_L clktrunk_col3=BUFx8_ASAP7_75t_L
 TOP_ECO3_SWAPS = $(foreach cell,hold22324 hold22323 hold22261 hold22329 hold22325 hold22322 hold22260 hold22328 \
@@ -142,15 +143,17 @@ signoff-step2-top:
 	  TOP_ECO_SPEF_FAST=$(CURDIR)/build/signoff/timmins_iotlb_eco2/parasitics/FF.spef TOP_ECO_SWAPS="$(TOP_ECO3_SWAPS)"
 	$(STAGE) top-parasitics-eco3 $(SIGNOFF) run signoff/timmins_iotlb.toml -D variant=eco3 --only parasitics --out build/signoff/timmins_iotlb_eco3
 	$(STAGE) top-eco4 $(MAKE) --no-print-directory top-eco4
+	$(STAGE) top-parasitics-eco4 $(SIGNOFF) run signoff/timmins_iotlb.toml -D variant=eco4 --only parasitics --out build/signoff/timmins_iotlb_eco4
+	$(STAGE) top-eco5 $(MAKE) --no-print-directory top-eco5
 
 signoff-step3-top:
 	$(STAGE) top-signoff $(MAKE) --no-print-directory top-signoff SIGNOFF_JOBS=8
 
 signoff-step3-checks:
 	$(STAGE) handoff $(MAKE) --no-print-directory -j1 handoff handoff-check $(FINAL)
-	$(STAGE) top-scan-shift $(MAKE) --no-print-directory top-scan-check $(FINAL) TOP_SCAN_ODB=build/timmins_iotlb/results/asap7/timmins_iotlb/eco4/6_final.odb
+	$(STAGE) top-scan-shift $(MAKE) --no-print-directory top-scan-check $(FINAL) TOP_SCAN_ODB=build/timmins_iotlb/results/asap7/timmins_iotlb/eco5/6_final.odb
 	$(STAGE) check-levels $(MAKE) --no-print-directory check-levels $(FINAL)
-	$(STAGE) flat-timing $(MAKE) --no-print-directory flat-timing FLAT_ARGS="--top-variant eco4 --part-variant eco2"
+	$(STAGE) flat-timing $(MAKE) --no-print-directory flat-timing FLAT_ARGS="--top-variant eco5 --part-variant eco2"
 
 # the top's fourth ECO round, on sign-off's extraction of the third
 .PHONY: top-eco4
@@ -159,6 +162,14 @@ top-eco4:
 	  TOP_ECO_SPEF_SLOW=$(CURDIR)/build/signoff/timmins_iotlb_eco3/parasitics/SS.spef \
 	  TOP_ECO_SPEF_FAST=$(CURDIR)/build/signoff/timmins_iotlb_eco3/parasitics/FF.spef \
 	  TOP_ECO_CLOCK_FLAVOR=SL TOP_ECO_SWAPS="$(TOP_ECO4_SWAPS)"
+
+# the top's fifth ECO round: three tap nets routed again clear of the trunk (run 032)
+.PHONY: top-eco5
+top-eco5:
+	$(MAKE) --no-print-directory -j1 top-eco TOP_VARIANT=eco5 TOP_ECO_FROM=eco4 TOP_ECO_HOLD_MARGIN=0 TOP_ECO_REROUTE_ALL=0 \
+	  TOP_ECO_SPEF_SLOW=$(CURDIR)/build/signoff/timmins_iotlb_eco4/parasitics/SS.spef \
+	  TOP_ECO_SPEF_FAST=$(CURDIR)/build/signoff/timmins_iotlb_eco4/parasitics/FF.spef \
+	  TOP_ECO_REROUTE_NETS="clktap_branch1_net clktap_3_chain1_net clktap_7_chain2_net"
 
 # run every check of the top on its final layout
 top-signoff:

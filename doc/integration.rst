@@ -8,9 +8,9 @@ shared logic: the north row (``u_partition0`` to ``u_partition3``) is placed R0 
 partition alone, from the hand-off views. The ports and messages are specified in the Timmins-IOTLB interface
 document, and the sizes and budgets are derived in the Timmins-IOTLB design plan.
 
-The design is not signed off as a whole. The partition signs off (run 020). The top's final layout is its third
-ECO round, ``eco3`` (run 026), and flat timing of both levels after the rebudget passes in both modes at SS and FF in
-every instance (run 028). The top's own sign-off on its views still misses hold at FF on some port inputs (run 029).
+The partition signs off (run 020). The top's final layout is its fifth ECO round, ``eco5`` (run 034), and flat
+timing of both levels after the rebudget passes in both modes at SS and FF in every instance (runs 031 and 034).
+The top's own sign-off on ``eco5`` is given in run 034 and in the README.
 Figures that come from the top before its trunk balance (run 022) are marked as such.
 
 Hand-off views
@@ -143,15 +143,16 @@ The partition's budgets count from the mean arrival at its registers, 249.0 ps a
 185.5 ps at TT and 149.4 ps at FF, with 71.2 ps of skew at SS and every port register within 34.2 ps of the mean
 (sign-off, run 020). The top's budgets count from the mean arrival at the top's own registers: 493.8 ps after the
 top's ``clk`` pin at SS, 383.9 ps at TT and 319.5 ps at FF, with 49.7 ps of skew (sign-off, run 022, before the trunk balance). Flat timing of the final layouts puts the mean of
-the top's own registers at 485.2 ps at SS and 310.4 ps at FF, and the mean of all registers at 488.8 and 322.8 ps
-(run 028). ``pclk`` reaches its registers 82.7 ps after its pin at SS (run 022).
+the top's own registers at 487.5 ps at SS and 320.1 ps at FF, and the mean of all registers at 488.9 and 323.4 ps
+(run 031): the top's register trees are built to track the partitions' registers at both corners (design plan,
+Top register clock across corners). ``pclk`` reaches its registers 82.7 ps after its pin at SS (run 022).
 
 The partition's budgets therefore assume that its ``clk`` pin is reached as long after the top's ``clk`` pin as
 the top's registers are, less the partition's own insertion. At SS on run 022's layout that is 493.8 less 249.0,
 or 244.8 ps (runs 022 and 020), and the design plan allows the eight pins a window of 20 ps from there, within the
 top's 275 ps. A pin reached later costs that instance's inputs about as much hold margin. On the final layouts the
-``rp_`` inputs keep 3.7 to 8.5 ps of hold at FF in flat timing beyond their 6 ps budget, and 2.3 to 13.7 ps of
-setup at SS (run 028).
+``rp_`` inputs keep 3.7 ps or more of hold at FF in flat timing beyond their 6 ps budget, and 2.2 ps or more of
+setup at SS (run 031).
 
 .. list-table:: Clock arrival (ps)
    :header-rows: 1
@@ -161,23 +162,24 @@ setup at SS (run 028).
      - FF
      - Run
    * - Partition ``clk`` pins after the top's ``clk`` pin
-     - 246.9 to 255.3 (spread 8.3)
-     - 178.3 to 183.1 (spread 4.8)
-     - 028
+     - 246.8 to 255.1 (spread 8.3)
+     - 178.4 to 183.2 (spread 4.8)
+     - 031
    * - Insertion through the hierarchy, late
-     - 523.2 (limit 595)
+     - 523.1 (limit 595)
      - 348.7
-     - 028
+     - 031
    * - Skew through the hierarchy
      - 80.6 (limit 100)
-     - 51.4
-     - 028
+     - 51.6
+     - 031
 
 The partition's views assume a clock slew at the ``clk`` pin: their clock-to-output arcs are written at 48 ps (SS),
 43 ps (TT) and 41 ps (FF), and their setup and hold checks are tables on the pin's slew from 10 to 85 ps, timed with
-the partition's derates. The trunk gives the pins 34 to 54 ps (run 025). Because the top's own registers sit 12.4 ps
-before the mean of all registers at FF, the top's timing on the views reads the root-port and scan inputs' hold
-about 11 ps worse than flat timing does (runs 026 and 029), and flat timing is the judge of those inputs.
+the partition's derates. The trunk gives the pins 34 to 54 ps (run 025). The top's timing on the views counts the root-port
+inputs' budgets from the top's own registers; since round ``eco4`` these sit within 1.4 ps (SS) and 3.3 ps (FF) of
+the mean of all registers (run 031), where before they were 12.4 ps early at FF and the views read those inputs'
+hold about 12 ps worse than flat timing (runs 029 and 030).
 
 Resets
 ------
@@ -269,8 +271,8 @@ registers. The partition's after the one rebudget are:
 
 Every input is driven by a BUFx4 and every output loads 1.5 fF. The rebudget moved the ``rp_`` input hold budget
 from 16 to 6 ps, so the partition pads its header bits itself. The Timmins-IOTLB budget record gives each group's
-worst flat slack in every instance before and after it. After it (run 028), flat timing meets every group in both
-modes: setup at SS by 2.3 ps at worst (``rp_cpl_ready`` of ``u_partition2``) and hold at FF by 3.7 ps.
+worst flat slack in every instance before and after it. After it (run 031), flat timing meets every group in both
+modes: setup at SS by 2.2 ps at worst (``rp_cpl_ready`` of ``u_partition2``) and hold at FF by 3.7 ps.
 
 The top's own budgets, against which you drive and load its pins:
 

@@ -292,6 +292,12 @@ ECO of run 026 swaps the east half and column 2 nodes to BUFx12f. Columns 0 and 
 pins about 7 ps at SS and under 1 ps at FF, and widens the root-port window of their instances (run 025). Flat
 timing of the routed result puts the eight pins at 246.9 to 255.3 ps at SS and 178.3 to 183.1 ps at FF (run 028).
 
+The trunk's rule gives its 96 nm wires 64 nm of spacing, while the kit's spacing table asks 72 nm beside any wire
+wider than 33 nm. The detailed router keeps a neighbour at the rule's spacing, and sign-off holds it to the table.
+Routing from scratch kept clear of the trunk, but three tap nets that round ``eco4`` routed again ran 64 nm from the
+root wire on M6 (run 032). Round ``eco5`` routes them again under a rule of 96 nm spacing on M6 and M7. A rebuild
+should give the trunk itself 96 nm of spacing.
+
 Root-port hold at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -327,7 +333,9 @@ SLVT, which keeps their outlines and wires, and puts back the SS delay with one 
 extraction of round 3, before routing, the top's mean moves to 489.2 ps at SS and 321.1 ps at FF, the root-port
 completion-ready inputs read hold of 2.7 ps or more at FF and setup of 9.3 ps or more at SS, and the worst hold at
 FF is 0.8 ps, on scan paths inside the arbiter whose taps moved apart by up to 3 ps. Flat timing counts from all
-registers, so it moves by the top's share only. The SLVT cells add about 1.3 points to the top's SLVT share.
+registers, so it moves by the top's share only. The SLVT cells add about 1.3 points to the top's SLVT share. After routing, sign-off
+reads the top's registers at 488.7 ps at SS and 320.8 ps at FF, worst hold at FF +2.0 ps (``rp5_cpl_ready``) and
+worst setup at SS +9.7 ps (run 032).
 
 Floorplan
 ---------

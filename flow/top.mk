@@ -172,6 +172,8 @@ TOP_ECO_REMOVE      ?=
 # (instance=master) that keep the cells' wires (doc/plan.rst, Top register clock across corners)
 TOP_ECO_CLOCK_FLAVOR ?=
 TOP_ECO_FLAVOR_SWAPS ?=
+# Nets to route again under a rule of triple spacing on M6 and M7 (see top_eco.tcl)
+TOP_ECO_REROUTE_NETS ?=
 
 TOP_RUN = $(TOP_ORFS) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
 
@@ -192,7 +194,8 @@ top-eco:
 	  TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  TOP_ECO_PADDING=$(TOP_ECO_PADDING) TOP_ECO_JUDGE_ONLY=$(TOP_ECO_JUDGE_ONLY) TOP_ECO_REROUTE_ALL=$(TOP_ECO_REROUTE_ALL) \
 	  TOP_ECO_SWAPS='$(TOP_ECO_SWAPS)' TOP_ECO_REMOVE='$(TOP_ECO_REMOVE)' \
-	  TOP_ECO_CLOCK_FLAVOR='$(TOP_ECO_CLOCK_FLAVOR)' TOP_ECO_FLAVOR_SWAPS='$(TOP_ECO_FLAVOR_SWAPS)'
+	  TOP_ECO_CLOCK_FLAVOR='$(TOP_ECO_CLOCK_FLAVOR)' TOP_ECO_FLAVOR_SWAPS='$(TOP_ECO_FLAVOR_SWAPS)' \
+	  TOP_ECO_REROUTE_NETS='$(TOP_ECO_REROUTE_NETS)'
 	if [ "$(TOP_ECO_JUDGE_ONLY)" != 1 ]; then \
 	  $(TOP_ORFS) do-6_report do-gds && cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc; \
 	fi

@@ -5,7 +5,7 @@ patience = 4
 
 # Flow variants of the top and of the partition whose views it reads (signoff run ... -D variant=NAME)
 [vars]
-variant = "eco4"
+variant = "eco5"
 partition_variant = "eco2"
 
 [files]

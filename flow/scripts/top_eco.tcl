@@ -170,6 +170,32 @@ foreach pair [expr {[info exists ::env(TOP_ECO_SWAPS)] ? $::env(TOP_ECO_SWAPS) :
   $inst swapMaster $master
   $inst setDoNotTouch $kept
 }
+# Reroute the named nets at three times the minimum spacing on M6 and M7
+# The trunk's rule asks for 64 nm of spacing, but the kit's spacing table asks 72 nm beside any wire wider than
+# 33 nm, and the detailed router keeps only the rule's 64 nm from a trunk wire. Sign-off's routing check found
+# three tap nets of round eco4 64 nm from the trunk's root wire on M6 (run 032), so they are routed again under a
+# rule of 96 nm.
+set reroute_nets [expr {[info exists ::env(TOP_ECO_REROUTE_NETS)] ? $::env(TOP_ECO_REROUTE_NETS) : ""}]
+if {[llength $reroute_nets]} {
+  if {[$block findNonDefaultRule TOP_TAP_3S] eq "NULL"} {
+    set spacings {}
+    foreach layer_name {M6 M7} {
+      set layer [[ord::get_db_tech] findLayer $layer_name]
+      lappend spacings $layer_name [expr {3.0 * [$layer getSpacing] / [$block getDbUnitsPerMicron]}]
+    }
+    create_ndr -name TOP_TAP_3S -spacing $spacings
+  }
+  set rule [$block findNonDefaultRule TOP_TAP_3S]
+  foreach name $reroute_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      utl::error FLW 1127 "TOP_ECO_REROUTE_NETS: no routed net $name"
+    }
+    $net setNonDefaultRule $rule
+    odb::dbWire_destroy [$net getWire]
+    utl::info FLW 1128 "Net $name: wires removed, rerouted under TOP_TAP_3S"
+  }
+}
 set removed [expr {[info exists ::env(TOP_ECO_REMOVE)] ? $::env(TOP_ECO_REMOVE) : ""}]
 if {[llength $removed]} {
   foreach name $removed {
