@@ -143,16 +143,16 @@ The partition's budgets count from the mean arrival at its registers, 249.0 ps a
 185.5 ps at TT and 149.4 ps at FF, with 71.2 ps of skew at SS and every port register within 34.2 ps of the mean
 (sign-off, run 020). The top's budgets count from the mean arrival at the top's own registers: 493.8 ps after the
 top's ``clk`` pin at SS, 383.9 ps at TT and 319.5 ps at FF, with 49.7 ps of skew (sign-off, run 022, before the trunk balance). Flat timing of the final layouts puts the mean of
-the top's own registers at 487.5 ps at SS and 320.1 ps at FF, and the mean of all registers at 488.9 and 323.4 ps
-(run 031): the top's register trees are built to track the partitions' registers at both corners (design plan,
+the top's own registers at 487.2 ps at SS and 320.0 ps at FF, and the mean of all registers at 488.9 and 323.4 ps
+(run 034): the top's register trees are built to track the partitions' registers at both corners (design plan,
 Top register clock across corners). ``pclk`` reaches its registers 82.7 ps after its pin at SS (run 022).
 
 The partition's budgets therefore assume that its ``clk`` pin is reached as long after the top's ``clk`` pin as
 the top's registers are, less the partition's own insertion. At SS on run 022's layout that is 493.8 less 249.0,
 or 244.8 ps (runs 022 and 020), and the design plan allows the eight pins a window of 20 ps from there, within the
 top's 275 ps. A pin reached later costs that instance's inputs about as much hold margin. On the final layouts the
-``rp_`` inputs keep 3.7 ps or more of hold at FF in flat timing beyond their 6 ps budget, and 2.2 ps or more of
-setup at SS (run 031).
+``rp_`` inputs keep 3.9 ps or more of hold at FF in flat timing beyond their 6 ps budget, and 3.0 ps or more of
+setup at SS (run 034).
 
 .. list-table:: Clock arrival (ps)
    :header-rows: 1
@@ -162,23 +162,23 @@ setup at SS (run 031).
      - FF
      - Run
    * - Partition ``clk`` pins after the top's ``clk`` pin
-     - 246.8 to 255.1 (spread 8.3)
-     - 178.4 to 183.2 (spread 4.8)
-     - 031
+     - 247.0 to 255.4 (spread 8.3)
+     - 178.3 to 183.1 (spread 4.7)
+     - 034
    * - Insertion through the hierarchy, late
-     - 523.1 (limit 595)
-     - 348.7
-     - 031
+     - 523.3 (limit 595)
+     - 348.6
+     - 034
    * - Skew through the hierarchy
      - 80.6 (limit 100)
-     - 51.6
-     - 031
+     - 51.3
+     - 034
 
 The partition's views assume a clock slew at the ``clk`` pin: their clock-to-output arcs are written at 48 ps (SS),
 43 ps (TT) and 41 ps (FF), and their setup and hold checks are tables on the pin's slew from 10 to 85 ps, timed with
 the partition's derates. The trunk gives the pins 34 to 54 ps (run 025). The top's timing on the views counts the root-port
-inputs' budgets from the top's own registers; since round ``eco4`` these sit within 1.4 ps (SS) and 3.3 ps (FF) of
-the mean of all registers (run 031), where before they were 12.4 ps early at FF and the views read those inputs'
+inputs' budgets from the top's own registers; since round ``eco4`` these sit within 1.7 ps (SS) and 3.4 ps (FF) of
+the mean of all registers (run 034), where before they were 12.4 ps early at FF and the views read those inputs'
 hold about 12 ps worse than flat timing (runs 029 and 030).
 
 Resets
@@ -271,8 +271,9 @@ registers. The partition's after the one rebudget are:
 
 Every input is driven by a BUFx4 and every output loads 1.5 fF. The rebudget moved the ``rp_`` input hold budget
 from 16 to 6 ps, so the partition pads its header bits itself. The Timmins-IOTLB budget record gives each group's
-worst flat slack in every instance before and after it. After it (run 031), flat timing meets every group in both
-modes: setup at SS by 2.2 ps at worst (``rp_cpl_ready`` of ``u_partition2``) and hold at FF by 3.7 ps.
+worst flat slack in every instance before and after it. After it (run 034), flat timing meets every group in both
+modes: setup at SS by 2.8 ps at worst and hold at FF by 3.7 ps, and the ``rp_`` inputs by 3.0 ps (``rp_cpl_ready`` of
+``u_partition2``) and 3.9 ps.
 
 The top's own budgets, against which you drive and load its pins:
 

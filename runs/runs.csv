@@ -45,3 +45,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 027_flat_timing_after_trunk_balance,timmins_iotlb,flat timing,-3.7,-5.2,3.7,,,,round eco2: pins 8.3 ps apart at SS; setup misses on rp_cpl_ready of 3 instances
 028_flat_timing_after_port_eco,timmins_iotlb,flat timing,2.3,0,3.7,,,,recorded with run 027; round eco3: PASS in both modes at SS and FF in all eight instances; insertion 523.2 ps; skew 80.6 ps
 029_top_signoff_eco3,timmins_iotlb,final (checks subset),11.1,0,-7.5,,,3615.8,slack FAIL on hold at FF on the views (46 port inputs); electrical clocks corners placement lvs grid macros ir (0.87%/0.89%) routing pass; DRC not run
+030_top_register_clock,timmins_iotlb,lab on eco3,,,,,,,top registers' mean 486.5/311.2 ps at SS/FF against 488.8/322.8 over all; SLVT register trees and tap-chain delay cells give 489.2/321.1 and rp_cpl_ready hold +2.7 ps on the views before routing
+031_flat_timing_after_register_clock,timmins_iotlb,flat timing,2.2,0,2.2,,,,round eco4 on partition eco2: PASS in both modes at SS and FF in all eight instances; partitions hold +3.7 ps; top's own registers 1.4/3.3 ps before all registers' mean at SS/FF
+032_top_eco4_signoff,timmins_iotlb,ECO eco4 and final,9.7,0,2.0,,0,3615.8,369 register-tree buffers to SLVT and 14 delay cells in the tap chains (DRT 20 min); SIGNOFF FAIL on routing only: 4 M6 spacing markers between rerouted tap nets and the trunk; slack electrical clocks drc lvs ir (0.95%/0.98%) pass
+033_mutant_latency_tests,timmins_iotlb,function,,,,,,,walk_latency and walk_order tests fail on top mutants 101 and 20 and pass on the design; walk latencies and the order around an invalidation stated in the interface
