@@ -100,7 +100,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the benches, line and branch coverage and mutants of both levels under `signoff`, takes the partition
 through global placement and synthesizes the top, runs `signoff run --early` on both, and runs the floorplan,
-scan-shift and four-state reset checks. On a clean checkout of commit de2bb82 it passed in 20 minutes (1,200 s)
+scan-shift and four-state reset checks. On a clean checkout of commit 208c3f2 it passed in 21 minutes (1,259 s)
 on this machine, with an empty HOME.
 
 | Command | What it does |
