@@ -50,3 +50,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 032_top_eco4_signoff,timmins_iotlb,ECO eco4 and final,9.7,0,2.0,,0,3615.8,369 register-tree buffers to SLVT and 14 delay cells in the tap chains (DRT 20 min); SIGNOFF FAIL on routing only: 4 M6 spacing markers between rerouted tap nets and the trunk; slack electrical clocks drc lvs ir (0.95%/0.98%) pass
 033_mutant_latency_tests,timmins_iotlb,function,,,,,,,walk_latency and walk_order tests fail on top mutants 101 and 20 and pass on the design; walk latencies and the order around an invalidation stated in the interface
 034_top_eco5_signoff,timmins_iotlb,ECO eco5 and final,10.6,0,1.4,,0,3615.8,three tap nets rerouted under a 96 nm-spacing rule (DRT 34 min); SIGNOFF PASS with pending empty; mutants 30/30 and 20/20; IR 0.95%/0.98%; flat PASS (setup +2.8 ps, hold +2.1 ps top, +3.7 ps partitions)
+035_partition_signoff_limits,iotlb_partition,final,2.8,0,3.2,,0,,eco2 signed off again against the present limits with the die-area goal (22748 of at most 22750 um2): SIGNOFF PASS

@@ -10,7 +10,8 @@ gatherer and the APB4 register block. It is built in ASAP7 at 900 MHz with OpenR
 ![Floorplan of the top after its fifth ECO round (run 034) on the partition of run 020 (make floorplan-picture)](runs/floorplan.png)
 
 The partition (213.30 x 106.65 um, 22,748 um2) is routed, repaired by two ECO rounds, the second after the one
-rebudget, and `signoff` gives SIGNOFF PASS on it (run 020). The top (933.12 x 300.24 um, 280,160 um2) was rebuilt on
+rebudget, and `signoff` gives SIGNOFF PASS on it (run 020, and again against the present limits with the
+die-area goal in run 035). The top (933.12 x 300.24 um, 280,160 um2) was rebuilt on
 the partition's views and repaired by five ECO rounds. The fourth, `eco4`, made the top's register trees track the
 partitions' registers at FF as well as at SS, which closed the top's hold on its views (run 032), and the fifth,
 `eco5`, routed again three tap nets that `eco4` had left 64 nm from the trunk. `eco5` is the top's final layout.
@@ -35,7 +36,7 @@ has not been made (see below), and the RTL is frozen.
 | 595 ps insertion and 100 ps skew through the hierarchy | 523.3 ps and 80.6 ps at SS, flat (`make flat-timing`); 348.6 and 51.3 ps at FF | run 034 (658c376) |
 | Top trunk: partition clock pins within 20 ps (aim 10), at most 275 ps | 247.0 to 255.4 ps at SS (spread 8.3 ps), 178.3 to 183.1 ps at FF (4.7 ps), flat | run 034 (658c376) |
 | Static IR drop: 1% in the partition, 2% in the top's grid | partition 0.66% (VDD); top 0.95% on VDD and 0.98% on VSS | runs 020 (f766ffc) and 034 (658c376) |
-| Partition outline at most 22,750 um2, top at most 280,200 um2 | 22,748 um2 and 280,160 um2 | runs 020 and 034 |
+| Partition outline at most 22,750 um2, top at most 280,200 um2 | 22,748 um2 and 280,160 um2 (sign-off goals pass) | runs 035 and 034 |
 | Flat timing in both modes for all eight instances after one rebudget | PASS (`RESULT: PASS`), setup +2.8 ps at SS, hold +2.1 ps at FF (+3.7 ps in the partitions) | runs 019 (before) and 034 (after), 658c376 |
 
 The specification estimates the partition at about 25,000 placed cells and the top at about 13,000. The measured
@@ -50,7 +51,7 @@ Verification results at this commit:
 | Check | Partition | Top |
 |---|---|---|
 | `signoff run --only lock,design,bench,coverage,mutants` (CI) | PASS: 12 runs, lines 99.7%, branches 99.0%, mutants 29 of 30 and 20 of 20 | PASS in the full run: 12 runs, lines 98.9%, branches 97.8%, mutants 30 of 30 (2 equivalent) and 20 of 20 (run 034) |
-| Full `signoff run` | SIGNOFF PASS (run 020) | SIGNOFF PASS on `eco5`, 30 checks passed, `signoff/pending` empty (run 034); on `eco4` every check but routing passed (run 032) |
+| Full `signoff run` | SIGNOFF PASS (runs 020 and 035) | SIGNOFF PASS on `eco5`, 30 checks passed, `signoff/pending` empty (run 034); on `eco4` every check but routing passed (run 032) |
 | `signoff run --early` (CI) | PARTIAL with nothing failed, at global placement | PARTIAL with nothing failed, on the synthesized top |
 | Murphi models (`make model`) | message and pipeline models pass, five negative copies fail | |
 | Four-state reset simulation (`make reset-x`) | pass | pass |
