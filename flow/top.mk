@@ -174,6 +174,9 @@ TOP_ECO_CLOCK_FLAVOR ?=
 TOP_ECO_FLAVOR_SWAPS ?=
 # Nets to route again under a rule of triple spacing on M6 and M7 (see top_eco.tcl)
 TOP_ECO_REROUTE_NETS ?=
+# Balance the trunk's node drives on the extraction before the repair (1), see top_eco.tcl
+TOP_ECO_TRUNK_BALANCE ?= 0
+TOP_ECO_TRUNK_MAX_PS  ?= 270
 
 TOP_RUN = $(TOP_ORFS) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
 
@@ -195,7 +198,8 @@ top-eco:
 	  TOP_ECO_PADDING=$(TOP_ECO_PADDING) TOP_ECO_JUDGE_ONLY=$(TOP_ECO_JUDGE_ONLY) TOP_ECO_REROUTE_ALL=$(TOP_ECO_REROUTE_ALL) \
 	  TOP_ECO_SWAPS='$(TOP_ECO_SWAPS)' TOP_ECO_REMOVE='$(TOP_ECO_REMOVE)' \
 	  TOP_ECO_CLOCK_FLAVOR='$(TOP_ECO_CLOCK_FLAVOR)' TOP_ECO_FLAVOR_SWAPS='$(TOP_ECO_FLAVOR_SWAPS)' \
-	  TOP_ECO_REROUTE_NETS='$(TOP_ECO_REROUTE_NETS)'
+	  TOP_ECO_REROUTE_NETS='$(TOP_ECO_REROUTE_NETS)' TOP_ECO_TRUNK_BALANCE=$(TOP_ECO_TRUNK_BALANCE) \
+	  TOP_ECO_TRUNK_MAX_PS=$(TOP_ECO_TRUNK_MAX_PS)
 	if [ "$(TOP_ECO_JUDGE_ONLY)" != 1 ]; then \
 	  $(TOP_ORFS) do-6_report do-gds && cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc; \
 	fi

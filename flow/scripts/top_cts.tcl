@@ -280,26 +280,30 @@ foreach group $groups {
 }
 utl::info FLW 987 "Trunk: [llength $::top_clock_trunk_insts] buffers, [llength $::top_clock_trunk_nets] nets; [llength $groups] taps"
 
-# Route the trunk at three times the minimum width and double spacing
+# Route the trunk at three times the minimum width, and at TOP_TRUNK_SPACING times the minimum spacing
 # The plan asks for double width and spacing, but the kit's rules M6.W.3 and M7.W.3 forbid a width that is an
 # even multiple of the minimum (64 nm broke them in run 018), so the trunk takes the next odd multiple, 96 nm.
-# The rule names M6 and M7 only; MIN_CLK_ROUTING_LAYER = M6 keeps the clock nets that drive no register, the
-# trunk among them, on M6 and M7 in global routing.
+# Beside a wire wider than 33 nm the kit's spacing table asks 72 nm, more than double spacing (64 nm), and the
+# detailed router keeps only the rule's spacing from a trunk wire (run 032), so the spacing is three times the
+# minimum, 96 nm. The rule names M6 and M7 only; MIN_CLK_ROUTING_LAYER = M6 keeps the clock nets that drive no
+# register, the trunk among them, on M6 and M7 in global routing.
+set spacing_factor [top_clock_env TOP_TRUNK_SPACING 3]
+set rule_name TOP_TRUNK_3W${spacing_factor}S
 set widths {}
 set spacings {}
 foreach layer_name {M6 M7} {
   set layer [$tech findLayer $layer_name]
   lappend widths $layer_name [expr {3.0 * [$layer getWidth] / $dbu}]
-  lappend spacings $layer_name [expr {2.0 * [$layer getSpacing] / $dbu}]
+  lappend spacings $layer_name [expr {double($spacing_factor) * [$layer getSpacing] / $dbu}]
 }
-if {[$block findNonDefaultRule TOP_TRUNK_3W2S] eq "NULL"} {
-  create_ndr -name TOP_TRUNK_3W2S -width $widths -spacing $spacings
+if {[$block findNonDefaultRule $rule_name] eq "NULL"} {
+  create_ndr -name $rule_name -width $widths -spacing $spacings
 }
-set ndr [$block findNonDefaultRule TOP_TRUNK_3W2S]
+set ndr [$block findNonDefaultRule $rule_name]
 foreach net $::top_clock_trunk_nets {
   $net setNonDefaultRule $ndr
 }
-utl::info FLW 988 "Rule TOP_TRUNK_3W2S (width $widths, spacing $spacings) on [llength $::top_clock_trunk_nets] trunk nets"
+utl::info FLW 988 "Rule $rule_name (width $widths, spacing $spacings) on [llength $::top_clock_trunk_nets] trunk nets"
 
 # Legalize the new buffers before the builder reads their places
 detailed_placement

@@ -227,6 +227,97 @@ read_sdc $::env(TOP_SDC_FILE)
 top_eco_read_parasitics
 set_propagated_clock [all_clocks]
 
+# Balance the trunk on the routed parasitics
+# The estimate that the tree step balances on can't see how the router lays the trunk: in run 023 it laid the east
+# half as a staircase of jogs, and column 2 reached its pins 20.7 ps after column 0 at SS (doc/plan.rst, Clock
+# trunk balance). With TOP_ECO_TRUNK_BALANCE = 1 the round times the eight partition clock pins on the extraction
+# and picks the drive of the two half nodes and the four column nodes, one node at a time over three passes, that
+# gives the smallest sum of the pins' spread at SS (late) and at FF (early). The wires keep their extracted
+# parasitics meanwhile, and the nets of a node whose drive changed are routed again under the trunk's rule. A node
+# whose pins would pass TOP_ECO_TRUNK_MAX_PS at SS is not given that drive.
+proc top_eco_trunk_pins {block} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins [get_pins [$inst getName]/clk]
+    }
+  }
+  return $pins
+}
+proc top_eco_trunk_figures {pins} {
+  set late [lmap pin $pins {get_property $pin arrival_max_rise}]
+  set early [lmap pin $pins {get_property $pin arrival_min_rise}]
+  set late_spread [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]
+  set early_spread [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}]
+  return [list [expr {$late_spread + $early_spread}] $late_spread $early_spread \
+    [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
+}
+proc top_eco_trunk_log {label figures} {
+  lassign $figures cost late_spread early_spread late_min late_max early_min early_max
+  utl::info FLW 1130 [format "%s: partition clock pins %.1f to %.1f ps at SS late (spread %.1f), %.1f to %.1f ps at FF early (spread %.1f)" \
+    $label $late_min $late_max $late_spread $early_min $early_max $early_spread]
+}
+if {[info exists ::env(TOP_ECO_TRUNK_BALANCE)] && $::env(TOP_ECO_TRUNK_BALANCE)} {
+  set trunk_pins [top_eco_trunk_pins $block]
+  if {[llength $trunk_pins] != 8} {
+    utl::error FLW 1131 "Trunk balance: [llength $trunk_pins] partition clock pins, not 8"
+  }
+  # Arrivals are in the Liberty's unit, ps; a sanity bound catches a unit change
+  set figures [top_eco_trunk_figures $trunk_pins]
+  if {[lindex $figures 4] < 50 || [lindex $figures 4] > 2000} {
+    utl::error FLW 1132 "Trunk balance: partition clock pins at [lindex $figures 4] ps, not a clock arrival"
+  }
+  top_eco_trunk_log "Trunk before the balance" $figures
+  set trunk_max [expr {[info exists ::env(TOP_ECO_TRUNK_MAX_PS)] ? $::env(TOP_ECO_TRUNK_MAX_PS) : 270}]
+  set trunk_sizes {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  set trunk_nodes {clktrunk_west clktrunk_east clktrunk_col0 clktrunk_col1 clktrunk_col2 clktrunk_col3}
+  set start_masters {}
+  foreach name $trunk_nodes {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 1133 "Trunk balance: no trunk node $name"
+    }
+    dict set start_masters $name [[$inst getMaster] getName]
+  }
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set moved 0
+    foreach name $trunk_nodes {
+      set inst [$block findInst $name]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      set current [[$inst getMaster] getName]
+      set best [list [lindex [top_eco_trunk_figures $trunk_pins] 0] $current]
+      foreach size $trunk_sizes {
+        if {$size eq $current} {
+          continue
+        }
+        replace_cell [get_cells $name] $size
+        set trial [top_eco_trunk_figures $trunk_pins]
+        if {[lindex $trial 4] <= $trunk_max && [lindex $trial 0] < [lindex $best 0] - 0.05} {
+          set best [list [lindex $trial 0] $size]
+        }
+      }
+      replace_cell [get_cells $name] [lindex $best 1]
+      $inst setDoNotTouch $kept
+      if {[lindex $best 1] ne $current} {
+        incr moved
+      }
+    }
+    top_eco_trunk_log "Trunk balance pass $pass" [top_eco_trunk_figures $trunk_pins]
+    if {!$moved} {
+      break
+    }
+  }
+  foreach name $trunk_nodes {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $start_masters $name]} {
+      utl::info FLW 1134 "Trunk balance: $name from [dict get $start_masters $name] to $master"
+      top_eco_unwire $inst
+    }
+  }
+}
+
 top_eco_report "Before the repair"
 report_check_types -max_slew -violators -scenes slow -digits 1 -max_count 20
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 1
@@ -323,9 +414,9 @@ foreach net [$block getNets] {
 # changed nets alone, since it visits the whole die either way.
 # The clock trunk's wires are kept unless their pins changed, so that the trunk keeps the delays it was balanced on.
 if {$::env(TOP_ECO_REROUTE_ALL)} {
-  set trunk_rule [$block findNonDefaultRule TOP_TRUNK_3W2S]
   foreach net [$block getNets] {
-    if {$trunk_rule ne "NULL" && [$net getNonDefaultRule] eq $trunk_rule} {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [string match TOP_TRUNK_* [$rule getName]]} {
       continue
     }
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {

@@ -128,8 +128,10 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 
 # Fine pass: the drive of each chain's last buffer
-set fine_masters [lmap name {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
-  $db findMaster $name
+# The drives come in the chain buffer's flavor (TOP_TAP_CHAIN_BUFFER).
+regexp {_ASAP7_75t_(R|L|SL)$} [$chain_master getName] -> chain_flavor
+set fine_masters [lmap name {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f} {
+  $db findMaster ${name}_ASAP7_75t_$chain_flavor
 }]
 set target [expr {[top_clock_mean $partition_pins] + $insertion}]
 dict for {index entry} $::top_clock_chains {
@@ -202,6 +204,36 @@ top_clock_summary "Tree"
 report_tns
 report_wns
 report_worst_slack -min
+
+# Give the root-port completion-ready inputs SLVT port buffers
+# Their paths to the partitions hold the least setup in flat timing, and an SLVT port buffer gains 3 to 6 ps of
+# setup at SS for each 1 to 2 ps of hold at FF there (doc/plan.rst, Root-port hold at the top). TOP_FAST_PORTS
+# names the ports, and TOP_FAST_PORT_BUFFER the master of the buffer that each drives.
+set fast_master [$db findMaster [expr {[info exists ::env(TOP_FAST_PORT_BUFFER)] ? $::env(TOP_FAST_PORT_BUFFER) : "BUFx4f_ASAP7_75t_SL"}]]
+set fast_count 0
+foreach pattern [expr {[info exists ::env(TOP_FAST_PORTS)] ? $::env(TOP_FAST_PORTS) : ""}] {
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set buffers {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend buffers [$iterm getInst]
+      }
+    }
+    if {[llength $buffers] != 1} {
+      utl::error FLW 1140 "Port [$bterm getName] drives [llength $buffers] buffers, not one port buffer"
+    }
+    set buffer [lindex $buffers 0]
+    utl::info FLW 1141 "Port [$bterm getName]: [$buffer getName] from [[$buffer getMaster] getName] to [$fast_master getName]"
+    $buffer swapMaster $fast_master
+    incr fast_count
+  }
+}
+if {[info exists ::env(TOP_FAST_PORTS)] && $::env(TOP_FAST_PORTS) ne "" && $fast_count == 0} {
+  utl::error FLW 1142 "TOP_FAST_PORTS matched no port with a buffer"
+}
 
 # Rebuild the long scan output nets with even repeaters (top_port_repeaters.tcl)
 source [file join [file dirname [info script]] top_port_repeaters.tcl]

@@ -119,6 +119,19 @@ export TOP_TRUNK_LEAVES       = 0
 export TOP_TAP_MAX_SINKS      = 400
 export TOP_TAP_WIDTH_UM       = 60
 export TOP_TAP_CHAIN_STAGES   = 12
+# The trunk's spacing: three times the minimum on M6 and M7 (96 nm; the kit's table asks 72 nm beside wires over
+# 33 nm wide). Its nodes are balanced on the routed layout, in the ECO round (TOP_ECO_TRUNK_BALANCE).
+export TOP_TRUNK_SPACING      = 3
+# The top's register trees, from the tap branches to the leaves, are SLVT, so that their delay scales from SS to
+# FF as the partitions' clock does, over the trunk's long wires (doc/plan.rst, Top register clock across corners).
+# The trunk stays LVT. pclk's tree, which the same tree builder call builds, is SLVT too.
+export TOP_TAP_CHAIN_BUFFER   = BUFx4_ASAP7_75t_SL
+export TOP_TAP_BUFFER         = BUFx12_ASAP7_75t_SL
+export TOP_TAP_BRANCH_BUFFER  = BUFx12_ASAP7_75t_SL
+export TOP_LEAF_TREE_BUFFERS  = BUFx12_ASAP7_75t_SL
+# SLVT port buffers on the root-port completion-ready inputs (doc/plan.rst, Root-port hold at the top)
+export TOP_FAST_PORTS         = rp*_cpl_ready
+export TOP_FAST_PORT_BUFFER   = BUFx4f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_HOOKS)/top_post_cts.tcl
 export SETUP_SLACK_MARGIN     = 0
