@@ -119,9 +119,12 @@ export TOP_TRUNK_LEAVES       = 0
 export TOP_TAP_MAX_SINKS      = 400
 export TOP_TAP_WIDTH_UM       = 60
 export TOP_TAP_CHAIN_STAGES   = 12
-# The trunk's spacing: three times the minimum on M6 and M7 (96 nm; the kit's table asks 72 nm beside wires over
-# 33 nm wide). Its nodes are balanced on the routed layout, in the ECO round (TOP_ECO_TRUNK_BALANCE).
-export TOP_TRUNK_SPACING      = 3
+# The trunk's spacing in minimum spacings on M6 and M7. Three (96 nm, which meets the kit's table of 72 nm beside
+# wires over 33 nm wide) left 3 edges of global-route overflow on the spine's middle line, where the root and west
+# trunk nets run beside tap 0's tree (run 036), so the trunk keeps two (64 nm). Nets routed from scratch kept the
+# table's spacing from it in runs 022 and 029; the ECO round routes every other net again. Its nodes are balanced
+# on the routed layout in the ECO round (TOP_ECO_TRUNK_BALANCE).
+export TOP_TRUNK_SPACING      = 2
 # The top's register trees, from the tap branches to the leaves, are SLVT, so that their delay scales from SS to
 # FF as the partitions' clock does, over the trunk's long wires (doc/plan.rst, Top register clock across corners).
 # The trunk stays LVT. pclk's tree, which the same tree builder call builds, is SLVT too.
