@@ -141,6 +141,8 @@ signoff-step4-checks:
 	$(STAGE) top-scan-shift $(MAKE) --no-print-directory top-scan-check $(FINAL) TOP_SCAN_ODB=build/timmins_iotlb/results/asap7/timmins_iotlb/final/6_final.odb
 	$(STAGE) check-levels $(MAKE) --no-print-directory check-levels $(FINAL)
 	$(STAGE) flat-timing $(MAKE) --no-print-directory flat-timing FLAT_ARGS="--top-variant final --part-variant final"
+	$(STAGE) budget-record $(MAKE) --no-print-directory budget-record BUDGET_AFTER=build/flat/budget_record.csv \
+	  BUDGET_AFTER_LABEL="this build" BUDGET_OUT=build/budget_record.rst
 
 # run every check of the top on its final layout
 top-signoff:

@@ -119,9 +119,10 @@ BUDGET_BEFORE       ?= runs/019_budget_record.csv
 BUDGET_BEFORE_LABEL ?= run 019
 BUDGET_AFTER        ?= runs/034_budget_record.csv
 BUDGET_AFTER_LABEL  ?= run 034
+BUDGET_OUT          ?= doc/budget_record.rst
 budget-record:
 	python3 scripts/budget_record.py --before $(BUDGET_BEFORE) --before-label "$(BUDGET_BEFORE_LABEL)" \
-	  --after $(BUDGET_AFTER) --after-label "$(BUDGET_AFTER_LABEL)" --out doc/budget_record.rst
+	  --after $(BUDGET_AFTER) --after-label "$(BUDGET_AFTER_LABEL)" --out $(BUDGET_OUT)
 
 # Show the budget record failing on a missing or malformed CSV
 budget-record-bad:
