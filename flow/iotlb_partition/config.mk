@@ -78,6 +78,10 @@ export PRE_CTS_TCL            = $(PARTITION_HOOKS)/partition_cts.tcl
 export POST_CTS_TCL           = $(PARTITION_HOOKS)/partition_post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PARTITION_MACRO_CLOCK_LEVELS = 1
+# Register groups more than this far before the latest register at SS, on the placement estimate, are moved later by
+# delay buffers (partition_clock_balance.tcl). The routed skew came out at 0.9 of the estimate's (run 037).
+export PARTITION_CLOCK_WINDOW_PS    = 55
+export PARTITION_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 
 # Routing layers
 export MIN_ROUTING_LAYER     = M2

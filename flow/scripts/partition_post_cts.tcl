@@ -94,6 +94,10 @@ global_connect
 set ::clock_tree_built 1
 source $::env(PARTITION_SDC)
 estimate_parasitics -placement
+
+# Move early register groups later, into a window below the latest (partition_clock_balance.tcl)
+source [file join [file dirname [info script]] partition_clock_balance.tcl]
+estimate_parasitics -placement
 report_clock_latency -clock clk -include_internal_latency -digits 1
 report_tns
 report_wns
