@@ -268,6 +268,21 @@ which the kit's rules M6.W.3 and M7.W.3 forbid, so the trunk takes the next odd 
 partition tree balances the root-port band and the spine-pin registers to the mean. The macros' clock pins may be
 scheduled early to save hold buffers on their inputs.
 
+Partition clock balance
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder balances the ungated tree and the clock gates' subtrees coarsely. The layouts signed off in runs 020
+and 035 had 71.2 ps of skew at SS, but a clean rebuild of the frozen RTL (run 037) synthesized a netlist with the same
+6,790 flops and 82 clock gates grouped differently, and its tree put the registers 227 to 353 ps after the ``clk``
+port at SS on the placement estimate (125.7 ps) and 110.6 ps apart once routed: the gates' small groups in the miss
+queue, configuration port and invalidation unit came out early, and one branch of the ungated tree, whose level-5
+buffer stood 47 um from its leaves beyond the SRAM row, late. The partition's tree step therefore moves every
+register group that starts more than 55 ps (``PARTITION_CLOCK_WINDOW_PS``) before the latest register later by
+BUFx2 delay buffers in front of its driver: whole clock gates at their clock input where all their registers can
+move together, then single leaf groups (``partition_clock_balance.tcl``). Nothing moves earlier, so the insertion
+delay stays that of the latest register. On the same placement the registers then span 291.6 to 352.9 ps (61.3 ps,
+124 delay buffers), and timing repair after the tree ends with setup and hold met, as without the balance.
+
 Partition timing views
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -295,8 +310,19 @@ timing of the routed result puts the eight pins at 246.9 to 255.3 ps at SS and 1
 The trunk's rule gives its 96 nm wires 64 nm of spacing, while the kit's spacing table asks 72 nm beside any wire
 wider than 33 nm. The detailed router keeps a neighbour at the rule's spacing, and sign-off holds it to the table.
 Routing from scratch kept clear of the trunk, but three tap nets that round ``eco4`` routed again ran 64 nm from the
-root wire on M6 (run 032). Round ``eco5`` routes them again under a rule of 96 nm spacing on M6 and M7. A rebuild
-should give the trunk itself 96 nm of spacing.
+root wire on M6 (run 032). Round ``eco5`` routes them again under a rule of 96 nm spacing on M6 and M7. A build with
+96 nm of spacing on the trunk itself overflowed global routing on three edges of the spine's middle line, where the
+root and west trunk nets run beside tap 0's tree (run 036), so the trunk keeps double spacing, and the one ECO round
+of ``make signoff`` routes every other signal net from scratch, as rounds ``eco`` and ``eco2`` did before sign-off
+found the spacing clean (runs 022 and 029).
+
+Since the estimate that the tree step balances on does not see how the router lays the trunk, the trunk's nodes are
+balanced in the ECO round, on the routed layout's extraction (``TOP_ECO_TRUNK_BALANCE``): the round times the eight
+partition clock pins and picks, one node at a time over up to three passes, the drive (BUFx8, BUFx12f, BUFx16f or
+BUFx24) of the two half nodes and the four column nodes that gives the smallest sum of the pins' spread at SS (late)
+and at FF (early), keeping every pin under 270 ps at SS. The nets of a node whose drive changed are routed again under
+the trunk's rule. On run 022's layout it chose BUFx12f for the east half and column 2, as round ``eco2`` had, and
+took the pins from 22.0 to 4.2 ps apart at SS and from 16.9 to 3.5 ps at FF (run 036).
 
 Root-port hold at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -336,6 +362,13 @@ FF is 0.8 ps, on scan paths inside the arbiter whose taps moved apart by up to 3
 registers, so it moves by the top's share only. The SLVT cells add about 1.3 points to the top's SLVT share. After routing, sign-off
 reads the top's registers at 488.7 ps at SS and 320.8 ps at FF, worst hold at FF +2.0 ps (``rp5_cpl_ready``) and
 worst setup at SS +9.7 ps (run 032).
+
+The build now gives the register trees SLVT cells from the start (``TOP_TAP_CHAIN_BUFFER``, ``TOP_TAP_BUFFER``,
+``TOP_TAP_BRANCH_BUFFER`` and ``TOP_LEAF_TREE_BUFFERS``), and the chain trim at SS sets their delay with SLVT chain
+buffers, 4 to 8 stages where the LVT chains had 12, so no delay cells are needed. On the tree step's estimate the
+top's registers then sit 161.4 ps after the partition clock pins' mean at FF, against 148.1 ps with LVT trees, for
+263.3 against 265.4 ps at SS (run 036). The ``rp*_cpl_ready`` port buffers are BUFx4f in SLVT from the tree step on
+(``TOP_FAST_PORTS``), as round ``eco3`` made them.
 
 Floorplan
 ---------

@@ -232,9 +232,9 @@ set_propagated_clock [all_clocks]
 # half as a staircase of jogs, and column 2 reached its pins 20.7 ps after column 0 at SS (doc/plan.rst, Clock
 # trunk balance). With TOP_ECO_TRUNK_BALANCE = 1 the round times the eight partition clock pins on the extraction
 # and picks the drive of the two half nodes and the four column nodes, one node at a time over three passes, that
-# gives the smallest sum of the pins' spread at SS (late) and at FF (early). The wires keep their extracted
-# parasitics meanwhile, and the nets of a node whose drive changed are routed again under the trunk's rule. A node
-# whose pins would pass TOP_ECO_TRUNK_MAX_PS at SS is not given that drive.
+# gives the smallest sum of the pins' spread at SS (late) and at FF (early), with twice the latest pin's excess over
+# TOP_ECO_TRUNK_MAX_PS at SS added. The wires keep their extracted parasitics meanwhile, and the nets of a node whose
+# drive changed are routed again under the trunk's rule.
 proc top_eco_trunk_pins {block} {
   set pins {}
   foreach inst [$block getInsts] {
@@ -249,7 +249,10 @@ proc top_eco_trunk_figures {pins} {
   set early [lmap pin $pins {get_property $pin arrival_min_rise}]
   set late_spread [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]
   set early_spread [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}]
-  return [list [expr {$late_spread + $early_spread}] $late_spread $early_spread \
+  # Each ps of the latest pin over the limit counts twice, so that a late column is sped up rather than the others
+  # slowed down to meet it
+  set over [expr {max(0.0, [tcl::mathfunc::max {*}$late] - $::top_eco_trunk_max)}]
+  return [list [expr {$late_spread + $early_spread + 2.0 * $over}] $late_spread $early_spread \
     [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
 }
 proc top_eco_trunk_log {label figures} {
@@ -263,12 +266,12 @@ if {[info exists ::env(TOP_ECO_TRUNK_BALANCE)] && $::env(TOP_ECO_TRUNK_BALANCE)}
     utl::error FLW 1131 "Trunk balance: [llength $trunk_pins] partition clock pins, not 8"
   }
   # Arrivals are in the Liberty's unit, ps; a sanity bound catches a unit change
+  set ::top_eco_trunk_max [expr {[info exists ::env(TOP_ECO_TRUNK_MAX_PS)] ? $::env(TOP_ECO_TRUNK_MAX_PS) : 270}]
   set figures [top_eco_trunk_figures $trunk_pins]
   if {[lindex $figures 4] < 50 || [lindex $figures 4] > 2000} {
     utl::error FLW 1132 "Trunk balance: partition clock pins at [lindex $figures 4] ps, not a clock arrival"
   }
   top_eco_trunk_log "Trunk before the balance" $figures
-  set trunk_max [expr {[info exists ::env(TOP_ECO_TRUNK_MAX_PS)] ? $::env(TOP_ECO_TRUNK_MAX_PS) : 270}]
   set trunk_sizes {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
   set trunk_nodes {clktrunk_west clktrunk_east clktrunk_col0 clktrunk_col1 clktrunk_col2 clktrunk_col3}
   set start_masters {}
@@ -293,7 +296,7 @@ if {[info exists ::env(TOP_ECO_TRUNK_BALANCE)] && $::env(TOP_ECO_TRUNK_BALANCE)}
         }
         replace_cell [get_cells $name] $size
         set trial [top_eco_trunk_figures $trunk_pins]
-        if {[lindex $trial 4] <= $trunk_max && [lindex $trial 0] < [lindex $best 0] - 0.05} {
+        if {[lindex $trial 0] < [lindex $best 0] - 0.05} {
           set best [list [lindex $trial 0] $size]
         }
       }
