@@ -102,7 +102,7 @@ signoff:
 	@echo "signoff: every stage passed"; cat build/stage_times.csv
 
 .PHONY: signoff-step2-partition signoff-step2-top signoff-step3-partition signoff-step3-top
-.PHONY: signoff-step4-top signoff-step4-checks top-eco-final
+.PHONY: signoff-step4-top signoff-step4-checks top-eco-round top-eco-final
 signoff-step2-partition:
 	$(STAGE) partition-parasitics-base $(SIGNOFF) run signoff/iotlb_partition.toml -D variant=base --only parasitics --out build/signoff/iotlb_partition_base
 	$(STAGE) partition-eco $(MAKE) --no-print-directory -j1 partition-eco PARTITION_VARIANT=final PARTITION_ECO_FROM=base \
@@ -122,16 +122,25 @@ signoff-step3-partition:
 	$(STAGE) reset-x $(MAKE) --no-print-directory reset-x
 
 signoff-step3-top:
-	$(STAGE) top-eco $(MAKE) --no-print-directory top-eco-final
+	$(STAGE) top-eco $(MAKE) --no-print-directory top-eco-round
+	$(STAGE) top-eco-post-route $(MAKE) --no-print-directory top-eco-final
 
-# the top's ECO round: slew and hold repair on the routed base layout, on the final partition's views
+# the top's ECO round: trunk balance, slew and hold repair on the routed base layout, on the final partition's views
 # Every signal net is routed again: routing only the changed nets stopped on an untouched pin (DRT-1231) in the
 # first round on a fresh base layout (run 022). Rerouting every net changes some nets' coupling, which left up to
 # 3 pins 10% over the slew limit after a repair with a 25% margin (run 022), so the margin is 35%. The hold margin
 # is that of round eco4 (run 032), whose top registers were clocked as these are.
-top-eco-final:
-	$(MAKE) --no-print-directory -j1 top-eco TOP_VARIANT=final TOP_ECO_FROM=base TOP_PARTITION_VARIANT=final \
+top-eco-round:
+	$(MAKE) --no-print-directory -j1 top-eco TOP_VARIANT=eco TOP_ECO_FROM=base TOP_PARTITION_VARIANT=final \
 	  TOP_ECO_HOLD_MARGIN=1.5 TOP_ECO_SLEW_MARGIN=35 TOP_ECO_REROUTE_ALL=1 TOP_ECO_TRUNK_BALANCE=1
+
+# the last violations, repaired on the routed round's own extraction, with only the changed nets routed again
+# The round's repair buffers are timed without wire until they are routed, and with a 35% margin four of their nets
+# still came out over the slew limit at SS, by up to 37.8 ps (run 038). Here every net has its extracted wire, so
+# the repair sees those pins as they are.
+top-eco-final:
+	$(MAKE) --no-print-directory -j1 top-eco TOP_VARIANT=final TOP_ECO_FROM=eco TOP_PARTITION_VARIANT=final \
+	  TOP_ECO_HOLD_MARGIN=1.5 TOP_ECO_SLEW_MARGIN=20 TOP_ECO_REROUTE_ALL=0 TOP_ECO_TRUNK_BALANCE=0
 
 signoff-step4-top:
 	$(STAGE) top-signoff $(SIGNOFF) run signoff/timmins_iotlb.toml $(FINAL_VARS) -j 8 $(SIGNOFF_RELEASE) --out build/signoff/timmins_iotlb
