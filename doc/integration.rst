@@ -8,17 +8,18 @@ shared logic: the north row (``u_partition0`` to ``u_partition3``) is placed R0 
 partition alone, from the hand-off views. The ports and messages are specified in the Timmins-IOTLB interface
 document, and the sizes and budgets are derived in the Timmins-IOTLB design plan.
 
-The partition signs off (run 020). The top's final layout is its fifth ECO round, ``eco5`` (run 034), and flat
-timing of both levels after the rebudget passes in both modes at SS and FF in every instance (runs 031 and 034).
-The top's own sign-off on ``eco5`` is given in run 034 and in the README.
-Figures that come from the top before its trunk balance (run 022) are marked as such.
+The views and figures here are those of run 038, ``make signoff`` from a clean checkout: the partition's variant
+``final`` signs off under ``signoff run --release``, and the top's ``final`` is its ECO round followed by the
+post-route stage. Flat timing of both levels after the rebudget passes in both modes at SS and FF in every instance (run 038). The top's own sign-off is given
+in run 038 and in the README. A figure that names an earlier run was measured on the earlier layouts (the partition's
+``eco2`` and the top's ``eco5``) and was not measured again on run 038's.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes every view into ``build/handoff/iotlb_partition/`` and ``build/handoff/timmins_iotlb/``
 from the signed-off databases of the flow variants given by ``PARTITION_VARIANT`` and ``TOP_VARIANT``
-(``make signoff`` passes ``eco2`` and ``eco``, the layouts of runs 020 and 022). It checks every input of both levels
+(``make signoff`` passes ``final`` for both, the layouts of run 038). It checks every input of both levels
 before it clears either folder, and it stops with a message that names the file when a database, its SPEF, GDS or
 netlist is missing or empty, when the partition's LEF or Liberty is older than the partition's final database, or
 when the partition's LEF is not the one that the top's last stage read (the top's flow records the views of every
@@ -53,7 +54,7 @@ is then written with the newer one.
      - ``make top-handoff``
    * - Budget record
      - the Timmins-IOTLB budget record
-     - ``make budget-record``, from the budget records of flat timing runs 019 and 028
+     - ``make budget-record``, from the budget records of flat timing runs 019 and 038
 
 Each SDC is the level's single constraint set for one mode, resolved: it is read on the final database with its
 SPEF and written out again, so the port delays carry their reference registers and the file needs none of the
@@ -63,9 +64,9 @@ any message of ``sta``, and ``make handoff-check-bad`` shows it failing on four 
 
 The port budgets count from the mean clock arrival at the level's registers. The constraint set picks the
 register nearest that mean, so the SDC was resolved with the slow, typical and fast corners loaded, and the
-register that it names is the one nearest the mean at every corner: ``u_cfg_port/count_read[0]`` in the
-partition, and ``u_apb_target/gen_port[3].u_cfg_rsp_stage/out_data[16]`` for ``clk`` and
-``u_apb_slave/apb_pslverr`` for ``pclk`` in the top. Sign-off resolves the same constraints one corner at a time,
+register that it names is the one nearest the mean at every corner: ``u_lookup/l2_rid[12]`` in the partition,
+and ``u_arbiter/gen_port[4].u_walk_req_stage/out_data[75]`` for ``clk`` and ``u_apb_slave/cross_wdata[8]`` for
+``pclk`` in the top (run 038). Sign-off resolves the same constraints one corner at a time,
 so at a given corner it may count from another register near that corner's mean.
 
 The Liberty views are written one corner a session, because with several corners loaded the fast view takes the
@@ -85,7 +86,7 @@ and the top routes over it on M7.
 
 Place the north row R0 and the south row MX, each with ``place_macro``, which moves the block onto the routing
 tracks so that a mirrored copy keeps its pins on tracks too. Cut the top's standard-cell rows 0.54 um to either
-side of each partition and 0.27 um above and below it, so that no cell sits against its edge. The top of run 022
+side of each partition and 0.27 um above and below it, so that no cell sits against its edge. The top of run 038
 places them as follows, with plain channels of 9.948 to 9.996 um between them (``make check-levels``):
 
 .. list-table:: Partition placements in the top (um)
@@ -139,20 +140,20 @@ outline, so route nothing of your own over the block.
 Clocks
 ------
 
-The partition's budgets count from the mean arrival at its registers, 249.0 ps after its ``clk`` pin at SS,
-185.5 ps at TT and 149.4 ps at FF, with 71.2 ps of skew at SS and every port register within 34.2 ps of the mean
-(sign-off, run 020). The top's budgets count from the mean arrival at the top's own registers: 493.8 ps after the
-top's ``clk`` pin at SS, 383.9 ps at TT and 319.5 ps at FF, with 49.7 ps of skew (sign-off, run 022, before the trunk balance). Flat timing of the final layouts puts the mean of
-the top's own registers at 487.2 ps at SS and 320.0 ps at FF, and the mean of all registers at 488.9 and 323.4 ps
-(run 034): the top's register trees are built to track the partitions' registers at both corners (design plan,
-Top register clock across corners). ``pclk`` reaches its registers 82.7 ps after its pin at SS (run 022).
+The partition's budgets count from the mean arrival at its registers, 273.6 ps after its ``clk`` pin at SS,
+204.2 ps at TT and 164.7 ps at FF, with every port register within 16.7 ps of the mean (sign-off, run 038), and
+62.1 ps of skew at SS over registers and macro clock pins (``make check-levels``, run 038). The top's budgets count from the mean arrival at the top's own registers. Flat timing of the final layouts puts
+that mean at 520.1 ps after the top's ``clk`` pin at SS and 349.0 ps at FF, and the mean of all registers at 520.8
+and 346.4 ps (run 038): the top's register trees are built to track the partitions' registers at both corners
+(design plan, Top register clock across corners). ``pclk`` reaches its registers 82.7 ps after its pin at SS
+(run 022).
 
 The partition's budgets therefore assume that its ``clk`` pin is reached as long after the top's ``clk`` pin as
-the top's registers are, less the partition's own insertion. At SS on run 022's layout that is 493.8 less 249.0,
-or 244.8 ps (runs 022 and 020), and the design plan allows the eight pins a window of 20 ps from there, within the
-top's 275 ps. A pin reached later costs that instance's inputs about as much hold margin. On the final layouts the
-``rp_`` inputs keep 3.9 ps or more of hold at FF in flat timing beyond their 6 ps budget, and 3.0 ps or more of
-setup at SS (run 034).
+the top's registers are, less the partition's own insertion. At SS on run 038's layouts that is 520.1 less 273.6,
+or 246.5 ps, and the design plan allows the eight pins a window of 20 ps from there, within the top's 275 ps. A pin
+reached later costs that instance's inputs about as much hold margin, and one reached earlier as much setup margin.
+On the final layouts the eight pins are reached 252.5 to 261.2 ps after the top's ``clk`` pin at SS, and the ``rp_``
+inputs keep 0.5 ps or more of setup at SS in flat timing (run 038).
 
 .. list-table:: Clock arrival (ps)
    :header-rows: 1
@@ -162,23 +163,23 @@ setup at SS (run 034).
      - FF
      - Run
    * - Partition ``clk`` pins after the top's ``clk`` pin
-     - 247.0 to 255.4 (spread 8.3)
-     - 178.3 to 183.1 (spread 4.7)
-     - 034
+     - 252.5 to 261.2 (spread 8.7)
+     - 183.0 to 189.4 (spread 6.4)
+     - 038
    * - Insertion through the hierarchy, late
-     - 523.3 (limit 595)
-     - 348.6
-     - 034
+     - 558.1 (limit 595)
+     - 379.9
+     - 038
    * - Skew through the hierarchy
-     - 80.6 (limit 100)
-     - 51.3
-     - 034
+     - 73.7 (limit 100)
+     - 56.5
+     - 038
 
 The partition's views assume a clock slew at the ``clk`` pin: their clock-to-output arcs are written at 48 ps (SS),
 43 ps (TT) and 41 ps (FF), and their setup and hold checks are tables on the pin's slew from 10 to 85 ps, timed with
 the partition's derates. The trunk gives the pins 34 to 54 ps (run 025). The top's timing on the views counts the root-port
-inputs' budgets from the top's own registers; since round ``eco4`` these sit within 1.7 ps (SS) and 3.4 ps (FF) of
-the mean of all registers (run 034), where before they were 12.4 ps early at FF and the views read those inputs'
+inputs' budgets from the top's own registers; these sit within 0.7 ps (SS) and 2.6 ps (FF) of the mean of all
+registers (run 038), where with LVT register trees they were 12.4 ps early at FF and the views read those inputs'
 hold about 12 ps worse than flat timing (runs 029 and 030).
 
 Resets
@@ -215,10 +216,10 @@ The static IR-drop limit of 3% per rail is shared: 1% inside the partition and 2
      - Power
      - Run
    * - ``iotlb_partition``
-     - 0.66% / 0.58%
+     - 0.62% / 0.57%
      - 1%
-     - 70.8 mW
-     - 020
+     - 71.2 mW
+     - 038
    * - ``timmins_iotlb`` with its partitions
      - 0.87% / 0.90% (run 022, before the trunk balance)
      - 2%
@@ -271,9 +272,9 @@ registers. The partition's after the one rebudget are:
 
 Every input is driven by a BUFx4 and every output loads 1.5 fF. The rebudget moved the ``rp_`` input hold budget
 from 16 to 6 ps, so the partition pads its header bits itself. The Timmins-IOTLB budget record gives each group's
-worst flat slack in every instance before and after it. After it (run 034), flat timing meets every group in both
-modes: setup at SS by 2.8 ps at worst and hold at FF by 3.7 ps, and the ``rp_`` inputs by 3.0 ps (``rp_cpl_ready`` of
-``u_partition2``) and 3.9 ps.
+worst flat slack in every instance before and after it. After it (run 038), flat timing meets every group in both
+modes: setup at SS by 0.5 ps at worst, on ``rp_cpl_ready`` into the completion FIFO's clock gate of ``u_partition4``
+(0.6 ps in ``u_partition2``), and hold at FF by 4.9 ps or more inside the partitions.
 
 The top's own budgets, against which you drive and load its pins:
 
@@ -319,16 +320,16 @@ flops and the clock-gate test enables directly, with no register at the pin. Shi
      - Run
    * - Chain 0 of each partition
      - 844
-     - 022 (``make scan-shift`` on the partition of run 020)
+     - 038 (``make scan-shift``)
    * - Chains 1 to 7 of each partition
      - 845
-     - 022
+     - 038
    * - 64 and 65 (top, ``clk``)
      - 1,694 each
-     - 022 (``make top-scan-check``)
+     - 038 (``make top-scan-check``)
    * - 66 (top, ``pclk``)
      - 91
-     - 022
+     - 038
 
 ASAP7's scan flops have only an inverted output, so a chain of odd length inverts its data: chains 1 to 7 of each
 partition and chain 66 do.

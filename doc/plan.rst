@@ -281,7 +281,9 @@ register group that starts more than 55 ps (``PARTITION_CLOCK_WINDOW_PS``) befor
 BUFx2 delay buffers in front of its driver: whole clock gates at their clock input where all their registers can
 move together, then single leaf groups (``partition_clock_balance.tcl``). Nothing moves earlier, so the insertion
 delay stays that of the latest register. On the same placement the registers then span 291.6 to 352.9 ps (61.3 ps,
-124 delay buffers), and timing repair after the tree ends with setup and hold met, as without the balance.
+124 delay buffers), and timing repair after the tree ends with setup and hold met, as without the balance. Routed,
+the same layout's registers and macro clock pins span 241.8 to 303.1 ps at SS, 61.2 ps of skew by the project's clock
+check (run 038, variant ``base``).
 
 Partition timing views
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -320,9 +322,13 @@ Since the estimate that the tree step balances on does not see how the router la
 balanced in the ECO round, on the routed layout's extraction (``TOP_ECO_TRUNK_BALANCE``): the round times the eight
 partition clock pins and picks, one node at a time over up to three passes, the drive (BUFx8, BUFx12f, BUFx16f or
 BUFx24) of the two half nodes and the four column nodes that gives the smallest sum of the pins' spread at SS (late)
-and at FF (early), keeping every pin under 270 ps at SS. The nets of a node whose drive changed are routed again under
+and at FF (early) and twice the latest pin's excess over 270 ps at SS (``TOP_ECO_TRUNK_MAX_PS``), so that a late
+column is sped up rather than the others slowed down to meet it. A first form that refused every trial leaving a pin
+over 270 ps changed nothing on a layout whose column 2 already stood at 295.6 ps (run 037). The nets of a node whose drive changed are routed again under
 the trunk's rule. On run 022's layout it chose BUFx12f for the east half and column 2, as round ``eco2`` had, and
-took the pins from 22.0 to 4.2 ps apart at SS and from 16.9 to 3.5 ps at FF (run 036).
+took the pins from 22.0 to 4.2 ps apart at SS and from 16.9 to 3.5 ps at FF (run 036). In the release run it chose
+BUFx12f for the east half and column 2 and BUFx8 for column 3, and took the pins from 260.6 to 280.1 ps at SS
+(spread 19.5) to 259.2 to 266.3 ps (7.1), and from 14.8 to 4.8 ps of spread at FF (run 038).
 
 Root-port hold at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~

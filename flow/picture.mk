@@ -3,11 +3,11 @@
 PICTURE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PYTHON_EXE ?= python3
 
-# The picture of the README: the top after its ECO stage on the partition's second ECO round
-FLOORPLAN_TOP_ODB       ?= $(PICTURE_ROOT)/build/timmins_iotlb/results/asap7/timmins_iotlb/eco5/6_final.odb
-FLOORPLAN_PARTITION_ODB ?= $(PICTURE_ROOT)/build/iotlb_partition/results/asap7/iotlb_partition/eco2/6_final.odb
+# The picture of the README: both levels' final layouts from make signoff
+FLOORPLAN_TOP_ODB       ?= $(PICTURE_ROOT)/build/timmins_iotlb/results/asap7/timmins_iotlb/final/6_final.odb
+FLOORPLAN_PARTITION_ODB ?= $(PICTURE_ROOT)/build/iotlb_partition/results/asap7/iotlb_partition/final/6_final.odb
 FLOORPLAN_PNG           ?= $(PICTURE_ROOT)/runs/floorplan.png
-FLOORPLAN_TITLE         ?= Timmins-IOTLB floorplan, the top after its fifth ECO round (run 034) on the partition of run 020
+FLOORPLAN_TITLE         ?= Timmins-IOTLB floorplan, both levels after make signoff (run 038)
 
 FLOORPLAN_PICTURE = $(PYTHON_EXE) $(PICTURE_ROOT)/scripts/floorplan_picture.py
 

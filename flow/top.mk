@@ -12,9 +12,9 @@ TOP_STUB    := $(TOP_PROJECT)/build/top_views
 # The flow reads the partition's views where sign-off reads them (signoff/timmins_iotlb.toml), the partition's
 # results folder, once the LEF and all three Liberty files stand there. Until then, as in CI, which synthesizes
 # the top from a clean checkout, it takes the stand-in. The views are only read, never written, from here.
-# TOP_PARTITION_VARIANT names the partition's flow variant whose views the top reads: eco2, the routed partition after
-# its second ECO round (partition-eco), which followed the rebudget.
-TOP_PARTITION_VARIANT ?= eco2
+# TOP_PARTITION_VARIANT names the partition's flow variant whose views the top reads: final, the routed partition after
+# its ECO round (partition-eco); make signoff builds the top on base and repairs it on final.
+TOP_PARTITION_VARIANT ?= final
 PARTITION_ABSTRACT := $(TOP_PROJECT)/build/iotlb_partition/results/asap7/iotlb_partition/$(TOP_PARTITION_VARIANT)
 PARTITION_VIEW_FILES = $(addprefix $(PARTITION_ABSTRACT)/,iotlb_partition.lef \
                        iotlb_partition_slow.lib iotlb_partition_typical.lib iotlb_partition_fast.lib)

@@ -2,10 +2,10 @@
 include = "signoff/iotlb_partition.limits.toml"
 design = "designs/iotlb_partition.json"
 
-# Flow variant of the layout (signoff run ... -D variant=NAME): eco2, the routed partition after its second ECO
-# round, which followed the rebudget
+# Flow variant of the layout (signoff run ... -D variant=NAME): final, the routed partition after the ECO round of
+# make signoff
 [vars]
-variant = "eco2"
+variant = "final"
 
 [files]
 synth = "build/iotlb_partition/results/asap7/iotlb_partition/$variant/1_2_yosys.v"

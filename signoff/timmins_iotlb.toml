@@ -5,8 +5,8 @@ patience = 4
 
 # Flow variants of the top and of the partition whose views it reads (signoff run ... -D variant=NAME)
 [vars]
-variant = "eco5"
-partition_variant = "eco2"
+variant = "final"
+partition_variant = "final"
 
 [files]
 synth = "build/timmins_iotlb/results/asap7/timmins_iotlb/$variant/1_2_yosys.v"
