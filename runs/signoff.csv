@@ -30,4 +30,4 @@ timmins_iotlb,power_mw,577.64
 timmins_iotlb,setup_slack_ns,0.010562
 timmins_iotlb,synth_cells,18606
 timmins_iotlb,timed_endpoints,20250
-timmins_iotlb,wire_length_um,944711
+timmins_iotlb,wire_length_um,915936
