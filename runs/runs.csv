@@ -51,3 +51,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 033_mutant_latency_tests,timmins_iotlb,function,,,,,,,walk_latency and walk_order tests fail on top mutants 101 and 20 and pass on the design; walk latencies and the order around an invalidation stated in the interface
 034_top_eco5_signoff,timmins_iotlb,ECO eco5 and final,10.6,0,1.4,,0,3615.8,three tap nets rerouted under a 96 nm-spacing rule (DRT 34 min); SIGNOFF PASS with pending empty; mutants 30/30 and 20/20; IR 0.95%/0.98%; flat PASS (setup +2.8 ps, hold +2.1 ps top, +3.7 ps partitions)
 035_partition_signoff_limits,iotlb_partition,final,2.8,0,3.2,,0,,eco2 signed off again against the present limits with the die-area goal (22748 of at most 22750 um2): SIGNOFF PASS
+036_top_folded_build_trial,timmins_iotlb,tree and global route trials,,,,,,,"SLVT register trees, SLVT cpl_ready port buffers and triple trunk spacing in the build; triple spacing overflowed GRT (3 edges); double spacing clean; trunk balance judged on run 022's base: spread 22.0 to 4.2 ps at SS"
+037_signoff_rehearsal,both,rehearsal,,,,,,,"clean clone of b5b4ea7: partition flow 67 min, ECO 47 min, top build 75 min; clean synthesis gives a different partition netlist with 110.6 ps routed skew; top base pins 256 to 296 ps at SS; ECO and side trials lost with a machine restart"
+038_release_run/partition,iotlb_partition,make signoff: base and ECO round final,12.1,0,6.7,,0,5959.6,"clean clone of a1becf0; clock balance 125.7 to 61.3 ps at the tree, 62.1 ps routed; SIGNOFF PASS under --release; IR 0.62%/0.57%; mutants 29/30 and 20/20"
+038_release_run/top_round,timmins_iotlb,make signoff: base and ECO round,11.3,0,3.8,0,0,,"trunk balance 19.5 to 7.1 ps at SS; 644 slew buffers, every net rerouted; sign-off --release FAIL on electrical (4 pins, 357.8 ps worst) and stopped; flat PASS (setup +0.5, hold +4.6)"
+038_release_run/top_final,timmins_iotlb,post-route stage (d941feb) and sign-off,5.0,0,4.7,,0,,"2 resized and 13 buffers, 17 nets rerouted; sign-off --release FAIL on record only (wire length 3% under eco5's record), 29 checks passed, IR 1.07%/0.87%; record renewed; flat PASS (setup +0.5 ps, hold +4.7 ps)"

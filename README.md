@@ -7,82 +7,89 @@ outstanding reads by epoch. The top level, `timmins_iotlb`, places the partition
 mirrored) around a spine that holds the walk arbiter, the in-order IOMMU response router, the invalidation
 gatherer and the APB4 register block. It is built in ASAP7 at 900 MHz with OpenROAD-flow-scripts.
 
-![Floorplan of the top after its fifth ECO round (run 034) on the partition of run 020 (make floorplan-picture)](runs/floorplan.png)
+![Floorplan of both levels after make signoff (run 038): the eight partitions with their SRAM rows and root-port bands, the spine's units, the clock trunk and the east column (make floorplan-picture)](runs/floorplan.png)
 
-The partition (213.30 x 106.65 um, 22,748 um2) is routed, repaired by two ECO rounds, the second after the one
-rebudget, and `signoff` gives SIGNOFF PASS on it (run 020, and again against the present limits with the
-die-area goal in run 035). The top (933.12 x 300.24 um, 280,160 um2) was rebuilt on
-the partition's views and repaired by five ECO rounds. The fourth, `eco4`, made the top's register trees track the
-partitions' registers at FF as well as at SS, which closed the top's hold on its views (run 032), and the fifth,
-`eco5`, routed again three tap nets that `eco4` had left 64 nm from the trunk. `eco5` is the top's final layout.
-Flat timing of both levels after the one rebudget passes in both modes, at SS and FF, in all eight instances on one
-partition netlist (runs 031 and 034). `signoff` gives SIGNOFF PASS on the top's `eco5` with `signoff/pending` empty
-(run 034), so both levels are signed off on their final databases. Release 1.0, one clean-checkout `make signoff`,
-has not been made (see below), and the RTL is frozen.
+`make signoff` builds both levels from a clean checkout: each level to GDS in the variant `base`, then one ECO
+round into the variant `final`, the top's round followed by a post-route repair on its own extraction. Run 038 ran
+it from a clean clone of commit a1becf0: the partition (213.30 x 106.65 um, 22,748 um2, 44,299 placed cells) gives
+SIGNOFF PASS under `signoff run --release`, and flat timing of both levels passes in both modes at SS and FF in all
+eight instances. The top's sign-off on that commit failed on four slew pins of its ECO round's repair buffers
+(357.8 ps against 320 at worst). Commit d941feb adds the post-route stage to `make signoff`; on the release run's
+round it left no pin over the limit, and the top's `signoff run --release` then passed 29 checks and failed only `record`, whose wire length lay 3% under the figure recorded for the earlier layout; that figure has been renewed, and the full sign-off has not been run again since. A clean run of d941feb from an empty build/ has not
+been made, so Release 1.0 has not been made (see below). The RTL is frozen.
 
 ## Targets and results
 
-| Target (specification) | Result | Run, commit |
+Figures from run 038: the partition and the release run's stages from the clean clone of a1becf0, the top's
+`final` layout from the post-route stage of d941feb on that run's round (variant `eco`).
+
+| Target (specification) | Result | Run |
 |---|---|---|
-| Hit latency at most 5 cycles | 4 cycles (both benches) | `+test=workload` of both benches |
-| At least 1.0 request per cycle per port | 1.0 (both benches) | `+test=workload` of both benches |
-| 900 MHz, setup at SS with 5% OCV and 33 ps | partition +2.8 ps (sign-off); top +10.6 ps (sign-off on the partition's views); flat +2.8 ps, +3.0 ps across the levels, all instances and modes | runs 020 (f766ffc) and 034 (658c376) |
-| Hold at every corner | partition +3.2 ps at FF against the rebudgeted 6 ps (sign-off); top +1.4 ps at FF (sign-off on the views, `rp5_cpl_ready`); flat +3.7 ps at FF in the partitions, +2.1 ps in the top, all instances and modes | runs 020 (f766ffc) and 034 (658c376) |
-| Slew at most 320 ps | partition: no pin over (worst 256.4 ps); top: no pin over | runs 020 (f766ffc) and 034 (658c376) |
-| Partition start utilization 53% | 52.8% at placement, 54.9% after the second ECO round | runs 012 and 020 |
-| Plain channels at most 12 um | 9.948 to 9.996 um (`make check-channels`) | run 034 (658c376) |
-| SLVT at most 28% of cells at each level | partition 0.6%, top 23.2% (`make check-slvt`) | run 034 (658c376) |
-| Partition clock insertion 350 ps and skew 80 ps (aims 320 and 60) | 278.3 ps and 71.2 ps at SS (`make check-levels`); the 60 ps aim is missed | run 020 (f766ffc) |
-| 595 ps insertion and 100 ps skew through the hierarchy | 523.3 ps and 80.6 ps at SS, flat (`make flat-timing`); 348.6 and 51.3 ps at FF | run 034 (658c376) |
-| Top trunk: partition clock pins within 20 ps (aim 10), at most 275 ps | 247.0 to 255.4 ps at SS (spread 8.3 ps), 178.3 to 183.1 ps at FF (4.7 ps), flat | run 034 (658c376) |
-| Static IR drop: 1% in the partition, 2% in the top's grid | partition 0.66% (VDD); top 0.95% on VDD and 0.98% on VSS | runs 020 (f766ffc) and 034 (658c376) |
-| Partition outline at most 22,750 um2, top at most 280,200 um2 | 22,748 um2 and 280,160 um2 (sign-off goals pass) | runs 035 and 034 |
-| Flat timing in both modes for all eight instances after one rebudget | PASS (`RESULT: PASS`), setup +2.8 ps at SS, hold +2.1 ps at FF (+3.7 ps in the partitions) | runs 019 (before) and 034 (after), 658c376 |
+| Hit latency at most 5 cycles | 4 cycles (both benches) | 038 (sign-off `bench`) |
+| At least 1.0 request per cycle per port | 1.0 (both benches) | 038 (sign-off `bench`) |
+| 900 MHz, setup at SS with 5% OCV and 33 ps | partition +12.1 ps (sign-off); top +5.0 ps (`rp4_cpl_ready`) (sign-off on the partition's views); flat +0.5 ps across the levels, all instances and modes | 038 |
+| Hold at every corner | partition +6.7 ps at FF against the rebudgeted 6 ps (sign-off); top +4.7 ps at FF (sign-off on the views); flat +4.7 ps at FF in the top, +4.9 ps or more in the partitions, all instances and modes | 038 |
+| Slew at most 320 ps | partition: no pin over; top: no pin over (worst 250.9 ps at SS) | 038 |
+| Partition start utilization 53% | 52.8% at placement, 55.2% after its ECO round | 038 |
+| Plain channels at most 12 um | 9.948 to 9.996 um (`make check-channels`) | 038 |
+| SLVT at most 28% of cells at each level | partition 0.6%, top 24.7% (`make check-slvt`) | 038 |
+| Partition clock insertion 350 ps and skew 80 ps (aims 320 and 60) | 304.6 ps and 62.1 ps at SS (`make check-levels`); the 60 ps aim is missed | 038 |
+| 595 ps insertion and 100 ps skew through the hierarchy | 558.1 ps and 73.7 ps at SS, flat (`make flat-timing`); 379.9 and 56.5 ps at FF | 038 |
+| Top trunk: partition clock pins within 20 ps (aim 10), at most 275 ps | 252.5 to 261.2 ps at SS (spread 8.7 ps), 183.0 to 189.4 ps at FF (6.4 ps), flat | 038 |
+| Static IR drop: 1% in the partition, 2% in the top's grid | partition 0.62% (VDD), 0.57% (VSS); top 1.07% (VDD) and 0.87% (VSS) | 038 |
+| Partition outline at most 22,750 um2, top at most 280,200 um2 | 22,748 um2 and 280,160 um2 (sign-off goals) | 038 |
+| Flat timing in both modes for all eight instances after one rebudget | PASS (`RESULT: PASS`), setup +0.5 ps at SS (`rp4_cpl_ready` into `u_partition4`), hold +4.7 ps at FF (+4.9 ps in the partitions) | 019 (before) and 038 (after) |
 
 The specification estimates the partition at about 25,000 placed cells and the top at about 13,000. The measured
-sizes are about 43,000 for the partition at `CONTEXTS` = 16 (39,767 synthesized, 43,114 after its second ECO
-round, run 020) and about 28,000 for the top (28,104 after its fifth ECO round, taps and fill aside, run 034). The
-plan gives the measured sizes. `CONTEXTS` is 16, the smallest value the specification allows; the partition
-synthesizes to 40,793 cells at 16, 49,656 at 32 and 70,431 at 64 (run 001), and about 32,000 cells do not depend
-on it.
+sizes are 44,299 placed cells for the partition at `CONTEXTS` = 16 (40,157 synthesized) and 27,600 placed cells for the
+top (run 038). The plan gives the measured sizes. `CONTEXTS` is 16, the smallest value the specification allows;
+the partition synthesizes to 40,793 cells at 16, 49,656 at 32 and 70,431 at 64 (run 001), and about 32,000 cells
+do not depend on it.
 
-Verification results at this commit:
+Verification results:
 
 | Check | Partition | Top |
 |---|---|---|
-| `signoff run --only lock,design,bench,coverage,mutants` (CI) | PASS: 12 runs, lines 99.7%, branches 99.0%, mutants 29 of 30 and 20 of 20 | PASS in the full run: 12 runs, lines 98.9%, branches 97.8%, mutants 30 of 30 (2 equivalent) and 20 of 20 (run 034) |
-| Full `signoff run` | SIGNOFF PASS (runs 020 and 035) | SIGNOFF PASS on `eco5`, 30 checks passed, `signoff/pending` empty (run 034); on `eco4` every check but routing passed (run 032) |
+| `signoff run --only lock,design,bench,coverage,mutants` (CI) | PASS: lines 99.7%, branches 99.0%, mutants 29 of 30 and 20 of 20 | PASS in the full run: lines 98.9%, branches 97.8%, mutants 100% and 20 of 20 (run 038) |
+| Full `signoff run --release` | SIGNOFF PASS, 29 checks passed (run 038) | SIGNOFF FAIL on `record` alone, 29 checks passed (run 038); the recorded wire length was renewed after it, and the full run was not repeated |
 | `signoff run --early` (CI) | PARTIAL with nothing failed, at global placement | PARTIAL with nothing failed, on the synthesized top |
 | Murphi models (`make model`) | message and pipeline models pass, five negative copies fail | |
-| Four-state reset simulation (`make reset-x`) | pass | pass |
-| Scan shift through every chain (`make scan-shift`, `make top-scan-check`) | pass on the partition of run 020, 8 chains of 844 and 845 flops | pass on `eco5`, chains 64 and 65 of 1,694 flops and 66 of 91 |
-| Flat timing (`make flat-timing`) | PASS in both modes at SS and FF, all eight instances (run 034) | |
-| Hand-off views (`make handoff handoff-check`) | built on `eco2`, both resolved SDCs load in plain sta | built on `eco5`, both resolved SDCs load in plain sta; its LEF and Liberty are written but not loaded by any check |
+| Four-state reset simulation (`make reset-x`) | pass (run 038) | pass (run 038) |
+| Scan shift through every chain (`make scan-shift`, `make top-scan-check`) | pass, 8 chains of 844 and 845 flops (run 038) | pass, chains 64 and 65 of 1,694 flops and 66 of 91 (run 038) |
+| Flat timing (`make flat-timing`) | PASS in both modes at SS and FF, all eight instances (run 038) | |
+| Hand-off views (`make handoff handoff-check`) | built on `final`, both resolved SDCs load in plain sta (run 038) | built on `final`, both resolved SDCs load in plain sta; its LEF and Liberty are written but not loaded by any check |
 
 ## Release 1.0
 
-Release 1.0 has not been made, so the design as a whole is not released. It needs one `make signoff` from a clean
-checkout (build/ empty) at the released commit that gives SIGNOFF PASS at both levels and passes every own check,
-and then `signoff run --release` at both levels. That run has not been started, because on this machine it does not
-fit in one working session. `make signoff` runs its stages in three steps and writes each stage's wall time to
-`build/stage_times.csv`: the partition's build, then the partition's sign-off beside the top's build on its views,
-then the top's sign-off beside the hand-off, the own checks and flat timing. From the stage times of the runs that
-made the present layouts, the critical path is about 10 hours:
+Release 1.0 has not been made: no clean-checkout `make signoff` at one commit has given SIGNOFF PASS at both levels,
+so the design is not signed off as a release.
 
-| Stage (threads) | Wall time | Source |
-|---|---|---|
-| Partition, synthesis to GDS (8) | about 68 min, 42 min of it detailed routing | base logs |
-| Partition, two ECO rounds and their extractions | about 100 min (detailed routing 31 and 37 min) | runs 017 and 020 |
-| Partition, three timing views | about 6 min | |
-| Top, placement to GDS (8) | about 75 min, 45 min of it detailed routing | base logs |
-| Top, five ECO rounds (12) and four extractions | about 270 min (rounds of 35 to 45 min, extractions of 17 min) | runs 022, 026, 032 and 034 |
-| Top sign-off (8 jobs) | 96 min | run 032 |
-| Beside those: partition sign-off, hand-off, own checks, flat timing | 25, 15, 10 and 24 min | runs 020, 031 and 032 |
+Run 038 was that run at commit a1becf0, started from a fresh clone with build/ empty. Every stage finished, and:
 
-Reaching the aim of five hours needs fewer rounds. A rebuild of the top that takes in what the ECO rounds added (the
-trunk's cells, the register trees' flavor and delay cells, a trunk rule with 72 nm of spacing) would need one
-repair round, and the partition's two rounds could become one. That is a new layout, so it needs a new closure and
-is left open.
+| Item | Result |
+|---|---|
+| Partition, `signoff run --release` | SIGNOFF PASS |
+| Top, `signoff run --release` | **FAIL** on `electrical`: four pins over the 320 ps slew limit at SS, worst `wire21492/Y` at 357.8 ps, all on nets of buffers that the top's ECO round inserted and timed without wire; stopped after 44 minutes (the checks up to `lvs` had passed) |
+| Flat timing, both modes, SS and FF, eight instances | PASS, setup +0.5 ps, hold +4.6 ps |
+| Own checks: scan shift of both levels, reset, channels, SLVT, partition clock, hand-off views | pass |
+
+Commit d941feb adds the stage that the miss called for: a post-route repair of the top on its round's own
+extraction, with only the changed nets routed again (`make top-eco-final`, in step 3 of `make signoff`). It ran on
+a copy of run 038's build, followed by step 4 of `make signoff` at d941feb: it left no pin over the slew limit (worst 250.9 ps), and the top's `signoff run --release` passed 29 checks and failed only `record`: the top's wire length, 915,940 um, lay 3% under the 944,711 um recorded for the earlier layout `eco5` (2% allowed). `signoff run --only routing,record --record` renewed that figure in `runs/signoff.csv`; the full sign-off has not been run again since. Flat timing passed (setup +0.5 ps at SS, hold +4.7 ps at FF), as did every own check (scan shift of both levels, channels, SLVT share, partition clock, hand-off views).
+
+Stage times of run 038, with stages on one line side by side:
+
+| Step | Stages (threads) and wall times |
+|---|---|
+| 1 | partition to GDS, `base` (8): 63 min; its views: 2 min |
+| 2 | partition extraction 1 min, ECO round `final` (8) 40 min, views 2 min, beside top placement 13 min, tree 2 min, global route 5 min, detailed route (8) 37 min, final report and GDS 4 min |
+| 3 | partition sign-off `--release` (4 jobs) 22 min, scan shift 2 min, reset 0.1 min, beside the top's ECO round (12) 35 min |
+| 3, post-route (d941feb) | top repair and reroute of changed nets (12): 29 min |
+| 4 | top sign-off `--release` (8 jobs): 73 min, beside hand-off 8 min, top scan shift 3 min, own checks 2 min, flat timing 22 min, budget record |
+
+The critical path is the top's: 2 h 41 min to the end of its ECO round, 29 minutes of post-route repair and
+73 minutes of sign-off, 4 h 24 min in all, under the aim of five hours. Run 038 is recorded in
+`runs/038_release_run.rst`.
 
 ## RTL freeze
 
@@ -101,20 +108,20 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the benches, line and branch coverage and mutants of both levels under `signoff`, takes the partition
 through global placement and synthesizes the top, runs `signoff run --early` on both, and runs the floorplan,
-scan-shift and four-state reset checks. On a clean checkout of commit 208c3f2 it passed in 21 minutes (1,259 s)
-on this machine, with an empty HOME.
+scan-shift and four-state reset checks. On a clean checkout of commit a1becf0 it passed in 19 minutes (1,117 s)
+on this machine, with an empty HOME, at a lower priority beside the partition's build of run 038.
 
 | Command | What it does |
 |---|---|
 | `make partition-final` | Synthesis to GDS of the partition, with a report after each stage and the floorplan check |
 | `make partition-abstract` | The partition's LEF and one Liberty file a corner, each written in a session of its own, with the check arcs timed again with the derates on the clock pin's slew |
 | `make handoff`, `make handoff-check` | The hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty a corner, netlist, SPEF, one resolved SDC a mode), and each SDC loaded in a plain sta session |
-| `make budget-record` | `doc/budget_record.rst` from the flat runs' records (runs 019 and 034) |
+| `make budget-record` | `doc/budget_record.rst` from the flat runs' records (runs 019 and 038) |
 | `make floorplan-picture` | `runs/floorplan.png` from both levels' final databases |
-| `make partition-eco` | The ECO stage on the routed partition, in a flow variant of its own (`PARTITION_VARIANT=eco PARTITION_ECO_FROM=base`, then `eco2` from `eco`), against the project's SDC, with sign-off's extraction of the layout before when given (`PARTITION_ECO_PARASITICS`) |
-| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | The top's stages, each from the database of the stage before, on the views of the partition's variant `eco2` |
-| `make top-eco` | An ECO round on the routed top in a variant of its own: flavor swaps that keep wires (`TOP_ECO_CLOCK_FLAVOR`, `TOP_ECO_FLAVOR_SWAPS`), named cell swaps (`TOP_ECO_SWAPS`), nets routed again under a wider spacing (`TOP_ECO_REROUTE_NETS`), slew and hold repair on the given extraction, then routing of every signal net or of the changed nets only (`TOP_ECO_REROUTE_ALL`); `make top-eco4` and `top-eco5` are the last two rounds |
-| `make signoff` | Both levels from a clean checkout to GDS in the variant `base`, the partition's two ECO rounds (`eco`, `eco2`) and the top's five (`eco` to `eco5`), the hand-off views, both sign-off runs and the own checks, in three steps with independent stages side by side; each stage's wall time goes to `build/stage_times.csv` |
+| `make partition-eco` | The ECO round on the routed partition, in a flow variant of its own (`make signoff` runs `PARTITION_VARIANT=final PARTITION_ECO_FROM=base`), against the project's SDC, with sign-off's extraction of the layout before when given (`PARTITION_ECO_PARASITICS`) |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | The top's stages, each from the database of the stage before, on the views of the partition's variant `TOP_PARTITION_VARIANT` (`make signoff` passes `base`) |
+| `make top-eco` | An ECO round on the routed top in a variant of its own: the trunk's node drives balanced on the extraction (`TOP_ECO_TRUNK_BALANCE`), flavor swaps that keep wires (`TOP_ECO_CLOCK_FLAVOR`, `TOP_ECO_FLAVOR_SWAPS`), named cell swaps (`TOP_ECO_SWAPS`), nets routed again under a wider spacing (`TOP_ECO_REROUTE_NETS`), slew and hold repair, then routing of every signal net or of the changed nets only (`TOP_ECO_REROUTE_ALL`); `make top-eco-final` is the round of `make signoff` |
+| `make signoff` | Both levels from a clean checkout: each level to GDS in the variant `base` and one ECO round into the variant `final`, the top built on the partition's `base` views and repaired on its `final` views, both sign-off runs with `--release`, the hand-off views, the own checks, flat timing and the budget record, in four steps with independent stages side by side; each stage's wall time goes to `build/stage_times.csv` |
 | `make check-levels` | Channel widths, SLVT share at each level, partition clock insertion and skew, utilization |
 | `make flat-timing` | Flat timing of both final netlists with their SPEF (one per instance), SS and FF, both modes, and the budget record |
 | `make reset-x`, `make scan-shift`, `make top-scan-check` | Four-state reset simulation, and scan shift through every chain of the partition and the top |
@@ -131,32 +138,37 @@ table, and `doc/protocol_models.rst` the models. The run records are in `runs/`,
 
 ## Open items
 
-The partition is signed off in the variant `eco2`. The top's final layout is `eco5`; the sign-off configuration,
-the hand-off and the own checks read it, and `make signoff` rebuilds it.
-
-- Release 1.0, one clean-checkout `make signoff` at a released commit, has not been run; at about ten hours it does
-  not fit in one working session (Release 1.0 above).
+- Release 1.0: no clean-checkout `make signoff` at one commit has given SIGNOFF PASS at both levels. Run 038 at
+  a1becf0 failed the top's sign-off on slew; the post-route stage of d941feb was run on that run's build, not from
+  an empty build/ (Release 1.0 above).
+- The top's full sign-off has not been run on the renewed record: the last full run, on the post-route layout of
+  run 038, failed only `record`. A clean run of d941feb or later, started early in a session, should give both
+  levels' verdicts and the release.
+- The critical path of `make signoff` is about 4 h 24 min on this machine (run 038, with the post-route stage),
+  under the aim of five hours but with no room for a second round.
+- The layouts that `signoff` passed before, the partition's `eco2` (runs 020 and 035) and the top's `eco5` (run
+  034), came from a synthesized partition netlist that a clean rebuild no longer gives: the same 6,790 flops and 82
+  clock gates, grouped differently (run 037); why was not isolated. Their rounds are no longer in the Makefile,
+  and the sign-off configuration now reads the variants `final`.
+- The partition's clock skew is 62.1 ps at SS against the plan's aim of 60 ps (limit 80), after the clock balance
+  step moved 124 register groups later (run 038).
+- Flat setup across the levels is +0.5 ps at SS, inside the 4 to 6 ps by which flat timing can read a block
+  worse than alone (`rp4_cpl_ready` and `rp2_cpl_ready` into the completion FIFO's clock gate, +0.5 and +0.6 ps, run 038; the partition alone keeps +12.1 ps).
+- The trunk's long nets along the spine's middle line are routed as staircases of M5 to M7 jogs where the root,
+  half and column nets share one line; the ECO round's balance on the routed extraction corrects the pins' spread
+  (19.5 to 7.1 ps at SS, run 038), but the cause is in the tree step's geometry and is not removed.
 - The trunk's rule (`TOP_TRUNK_3W2S`) asks 64 nm of spacing on M6 and M7, below the 72 nm that the kit's spacing
-  table asks beside a 96 nm wire, and the detailed router keeps neighbours at the rule's spacing. Routing from
-  scratch kept clear of it on the present layout, but round `eco4`'s rerouted nets did not (run 032). A rebuild
-  should give the trunk 96 nm of spacing; until then any ECO that reroutes a net near the trunk must use
-  `TOP_ECO_REROUTE_NETS`.
-- The partition keeps 2.8 ps of setup at SS inside the lookup unit (`u_lookup/l2_set[1]` to `l3_data[35]`), below
-  the 4 to 6 ps by which flat timing reads a block worse than alone; flat timing reads the same 2.8 ps (run 034).
-  Its clock skew is 71.2 ps against the plan's aim of 60 ps (limit 80).
-- Root-port setup at SS is +3.0 ps in `u_partition2` flat, with the completion FIFO's ICG enable behind an OR2
-  of fanout 8 inside the partition (98 ps of slew at SS); a partition round could widen that window.
-- Hold on the top's views is met by 1.4 ps at FF (`rp5_cpl_ready`), and the top's own hold in flat timing by 2.1 ps,
-  on arbiter scan inputs whose taps moved apart in round `eco4` (run 034).
-- Why run 022's first round stopped on `u_arbiter/u_out_stage/skid_data[59]` (DRT-1231) was not isolated. The
-  later rounds reroute only their changed nets and did not stop.
+  table asks beside a 96 nm wire; routing from scratch keeps clear of it, but a rerouted net near the trunk must use
+  `TOP_ECO_REROUTE_NETS` (run 032). Triple spacing overflowed global routing (run 036).
 - The views' check arcs are timed from an input arriving at 0 ps and an ideal source; their table on the clock
-  pin's slew is linear between 10 and 85 ps, and the pins see 34 to 54 ps.
-- The project's SDC sets no clock-path slew limit, so the flat run's clock-slew check only reports (133.9 ps worst,
-  run 034).
+  pin's slew is linear between 10 and 85 ps.
+- The project's SDC sets no clock-path slew limit, so the flat run's clock-slew check only reports (170.1 ps
+  worst, run 038).
 - The new walk-latency rule holds with the partition otherwise idle and is checked in a directed test, not on every
   walk response of the random runs; the rule for walk responses around an invalidation covers one case at the top
   (run 033). The partition's draw leaves one mutant, which is argued equivalent at the ports; sign-off's proof of it
   did not finish.
 - The IOMMU flag policy of the reference model (W only without no-write, X only with execute) is the model's own
   choice, and the walk issue order between contexts is not checked.
+- The integration notes give some figures from earlier layouts (runs 020 to 034), each with its run, where run 038
+  did not measure them again.
