@@ -49,7 +49,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 031_flat_timing_after_register_clock,timmins_iotlb,flat timing,2.2,0,2.2,,,,round eco4 on partition eco2: PASS in both modes at SS and FF in all eight instances; partitions hold +3.7 ps; top's own registers 1.4/3.3 ps before all registers' mean at SS/FF
 032_top_eco4_signoff,timmins_iotlb,ECO eco4 and final,9.7,0,2.0,,0,3615.8,369 register-tree buffers to SLVT and 14 delay cells in the tap chains (DRT 20 min); SIGNOFF FAIL on routing only: 4 M6 spacing markers between rerouted tap nets and the trunk; slack electrical clocks drc lvs ir (0.95%/0.98%) pass
 033_mutant_latency_tests,timmins_iotlb,function,,,,,,,walk_latency and walk_order tests fail on top mutants 101 and 20 and pass on the design; walk latencies and the order around an invalidation stated in the interface
-034_top_eco5_signoff,timmins_iotlb,ECO eco5 and final,10.6,0,1.4,,0,3615.8,three tap nets rerouted under a 96 nm-spacing rule (DRT 34 min); SIGNOFF PASS with pending empty; mutants 30/30 and 20/20; IR 0.95%/0.98%; flat PASS (setup +2.8 ps, hold +2.1 ps top, +3.7 ps partitions)
+034_top_eco5_signoff,timmins_iotlb,ECO eco5 and final,10.6,0,1.4,,0,3615.8,"three tap nets rerouted under a 96 nm-spacing rule (DRT 34 min); SIGNOFF PASS with pending empty; mutants 30/30 and 20/20; IR 0.95%/0.98%; flat PASS (setup +2.8 ps, hold +2.1 ps top, +3.7 ps partitions)"
 035_partition_signoff_limits,iotlb_partition,final,2.8,0,3.2,,0,,eco2 signed off again against the present limits with the die-area goal (22748 of at most 22750 um2): SIGNOFF PASS
 036_top_folded_build_trial,timmins_iotlb,tree and global route trials,,,,,,,"SLVT register trees, SLVT cpl_ready port buffers and triple trunk spacing in the build; triple spacing overflowed GRT (3 edges); double spacing clean; trunk balance judged on run 022's base: spread 22.0 to 4.2 ps at SS"
 037_signoff_rehearsal,both,rehearsal,,,,,,,"clean clone of b5b4ea7: partition flow 67 min, ECO 47 min, top build 75 min; clean synthesis gives a different partition netlist with 110.6 ps routed skew; top base pins 256 to 296 ps at SS; ECO and side trials lost with a machine restart"
