@@ -15,8 +15,11 @@ it from a clean clone of commit a1becf0: the partition (213.30 x 106.65 um, 22,7
 SIGNOFF PASS under `signoff run --release`, and flat timing of both levels passes in both modes at SS and FF in all
 eight instances. The top's sign-off on that commit failed on four slew pins of its ECO round's repair buffers
 (357.8 ps against 320 at worst). Commit d941feb adds the post-route stage to `make signoff`; on the release run's
-round it left no pin over the limit, and the top's `signoff run --release` then passed 29 checks and failed only `record`, whose wire length lay 3% under the figure recorded for the earlier layout; that figure has been renewed, and the full sign-off has not been run again since. A clean run of d941feb from an empty build/ has not
-been made, so Release 1.0 has not been made (see below). The RTL is frozen.
+round it left no pin over the limit, and the top's `signoff run --release` then passed 29 checks and failed only
+`record`, whose wire length lay 3% under the figure recorded for the earlier layout. That figure has been renewed,
+and the full sign-off has not been run again since. **The top is therefore not signed off, and neither is the
+design:** a clean run of d941feb from an empty build/ has not been made, so Release 1.0 has not been made (see
+below). The RTL is frozen.
 
 ## Targets and results
 
@@ -121,7 +124,7 @@ on this machine, with an empty HOME, at a lower priority beside the partition's 
 | `make partition-eco` | The ECO round on the routed partition, in a flow variant of its own (`make signoff` runs `PARTITION_VARIANT=final PARTITION_ECO_FROM=base`), against the project's SDC, with sign-off's extraction of the layout before when given (`PARTITION_ECO_PARASITICS`) |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | The top's stages, each from the database of the stage before, on the views of the partition's variant `TOP_PARTITION_VARIANT` (`make signoff` passes `base`) |
 | `make top-eco` | An ECO round on the routed top in a variant of its own: the trunk's node drives balanced on the extraction (`TOP_ECO_TRUNK_BALANCE`), flavor swaps that keep wires (`TOP_ECO_CLOCK_FLAVOR`, `TOP_ECO_FLAVOR_SWAPS`), named cell swaps (`TOP_ECO_SWAPS`), nets routed again under a wider spacing (`TOP_ECO_REROUTE_NETS`), slew and hold repair, then routing of every signal net or of the changed nets only (`TOP_ECO_REROUTE_ALL`); `make top-eco-final` is the round of `make signoff` |
-| `make signoff` | Both levels from a clean checkout: each level to GDS in the variant `base` and one ECO round into the variant `final`, the top built on the partition's `base` views and repaired on its `final` views, both sign-off runs with `--release`, the hand-off views, the own checks, flat timing and the budget record, in four steps with independent stages side by side; each stage's wall time goes to `build/stage_times.csv` |
+| `make signoff` | Both levels from a clean checkout: each level to GDS in the variant `base` and one ECO round into the variant `final` (the top's round writes `eco` and its post-route stage `final`), the top built on the partition's `base` views and repaired on its `final` views, both sign-off runs with `--release`, the hand-off views, the own checks, flat timing and the budget record, in four steps with independent stages side by side; each stage's wall time goes to `build/stage_times.csv` |
 | `make check-levels` | Channel widths, SLVT share at each level, partition clock insertion and skew, utilization |
 | `make flat-timing` | Flat timing of both final netlists with their SPEF (one per instance), SS and FF, both modes, and the budget record |
 | `make reset-x`, `make scan-shift`, `make top-scan-check` | Four-state reset simulation, and scan shift through every chain of the partition and the top |
