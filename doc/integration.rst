@@ -221,10 +221,10 @@ The static IR-drop limit of 3% per rail is shared: 1% inside the partition and 2
      - 71.2 mW
      - 038
    * - ``timmins_iotlb`` with its partitions
-     - 0.87% / 0.90% (run 022, before the trunk balance)
+     - 1.07% / 0.87%
      - 2%
-     - 577.0 mW (run 022, before the trunk balance)
-     - 022
+     - 580.9 mW
+     - 038 (post-route layout)
 
 The top's grid is fed from bump sites on M9 on a square grid of 50 um for each rail, the VSS grid offset by half
 a pitch both ways from the VDD grid: 114 VDD bumps with 630 feed points and 90 VSS bumps with 495 (run 022). Each
