@@ -111,8 +111,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the benches, line and branch coverage and mutants of both levels under `signoff`, takes the partition
 through global placement and synthesizes the top, runs `signoff run --early` on both, and runs the floorplan,
-scan-shift and four-state reset checks. On a clean checkout of commit a1becf0 it passed in 19 minutes (1,117 s)
-on this machine, with an empty HOME, at a lower priority beside the partition's build of run 038.
+scan-shift and four-state reset checks. On a clean checkout of commit 959c219 it passed in 15 minutes (893 s)
+on this machine, with an empty HOME.
 
 | Command | What it does |
 |---|---|
