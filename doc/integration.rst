@@ -145,8 +145,9 @@ The partition's budgets count from the mean arrival at its registers, 273.6 ps a
 62.1 ps of skew at SS over registers and macro clock pins (``make check-levels``, run 038). The top's budgets count from the mean arrival at the top's own registers. Flat timing of the final layouts puts
 that mean at 520.1 ps after the top's ``clk`` pin at SS and 349.0 ps at FF, and the mean of all registers at 520.8
 and 346.4 ps (run 038): the top's register trees are built to track the partitions' registers at both corners
-(design plan, Top register clock across corners). ``pclk`` reaches its registers 82.7 ps after its pin at SS
-(run 022).
+(design plan, Top register clock across corners). ``pclk`` reaches its 91 registers 78.9 to 84.5 ps after its pin at SS,
+81.1 ps on average (late arrival with the 5% derate; the top's clock report, ``flow/scripts/top_clock_report.tcl``,
+on run 038's post-route layout).
 
 The partition's budgets therefore assume that its ``clk`` pin is reached as long after the top's ``clk`` pin as
 the top's registers are, less the partition's own insertion. At SS on run 038's layouts that is 520.1 less 273.6,
@@ -227,7 +228,7 @@ The static IR-drop limit of 3% per rail is shared: 1% inside the partition and 2
      - 038 (post-route layout)
 
 The top's grid is fed from bump sites on M9 on a square grid of 50 um for each rail, the VSS grid offset by half
-a pitch both ways from the VDD grid: 114 VDD bumps with 630 feed points and 90 VSS bumps with 495 (run 022). Each
+a pitch both ways from the VDD grid: 114 VDD bumps with 630 feed points and 90 VSS bumps with 495 (run 038, as in run 022). Each
 bump feeds the M9 straps of its net that lie under its 16 um pad at three points each.
 ``flow/scripts/top_bumps.tcl`` writes the feed points from the top's grid, and sign-off reads them from
 ``signoff/timmins_iotlb.bumps.toml``. Your package must supply the block at these sites, or the 2% share must be
