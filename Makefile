@@ -84,7 +84,10 @@ model-negative:
 # and handed off. The partition's round is timed with sign-off's own extraction of its base layout. The top is built
 # on the views of the partition's base layout, which stand an hour before the partition's round is done, and its
 # round is timed on the final partition's views with the flow's own extraction of the top's base layout (the same
-# extractor and rules as sign-off's). What the top's ECO rounds of runs 022 to 034 added stands in its base build:
+# extractor and rules as sign-off's). The partition's round reroutes every signal net, and its routed setup slack
+# came out at +12.1 ps at SS in run 038 and at -0.2 ps in run 039 from the same placement and guides: a post-route
+# stage then swaps LVT cells on the paths under 5 ps to SLVT, on sign-off's extraction of the routed round, with no
+# wire changed. What the top's ECO rounds of runs 022 to 034 added stands in its base build:
 # the trunk's spacing, SLVT register trees and SLVT completion-ready port buffers (flow settings); the round itself
 # balances the trunk's node drives on the routed parasitics, as round eco2 did by hand.
 FINAL = PARTITION_VARIANT=final TOP_VARIANT=final
@@ -107,6 +110,9 @@ signoff-step2-partition:
 	$(STAGE) partition-parasitics-base $(SIGNOFF) run signoff/iotlb_partition.toml -D variant=base --only parasitics --out build/signoff/iotlb_partition_base
 	$(STAGE) partition-eco $(MAKE) --no-print-directory -j1 partition-eco PARTITION_VARIANT=final PARTITION_ECO_FROM=base \
 	  PARTITION_ECO_PARASITICS=$(CURDIR)/build/signoff/iotlb_partition_base/parasitics
+	$(STAGE) partition-parasitics-round $(SIGNOFF) run signoff/iotlb_partition.toml -D variant=final --only parasitics --out build/signoff/iotlb_partition_round
+	$(STAGE) partition-eco-post-route $(MAKE) --no-print-directory -j1 partition-eco-final PARTITION_VARIANT=final \
+	  PARTITION_ECO_PARASITICS=$(CURDIR)/build/signoff/iotlb_partition_round/parasitics
 	$(STAGE) partition-abstract $(MAKE) --no-print-directory -j1 partition-abstract PARTITION_VARIANT=final
 
 signoff-step2-top:

@@ -22,7 +22,7 @@ PARTITION_RUN = $(PARTITION_ORFS) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' r
 
 .PHONY: partition-synth partition-floorplan partition-place partition-abstract partition-ci
 .PHONY: partition-report partition-check-floorplan partition-check-floorplan-bad
-.PHONY: partition-cts partition-route partition-final partition-signoff partition-handoff partition-eco
+.PHONY: partition-cts partition-route partition-final partition-signoff partition-handoff partition-eco partition-eco-final
 
 partition-synth:
 	@echo "== partition synthesis"
@@ -105,6 +105,28 @@ SIGNOFF_JOBS ?= 8
 partition-signoff:
 	@echo "== partition sign-off"
 	signoff run signoff/iotlb_partition.toml -j $(SIGNOFF_JOBS) --out build/signoff/iotlb_partition
+
+# Swap LVT cells to SLVT on the setup paths that the routed round left under the margin (partition_vt_swap.tcl)
+# The stage starts from the round's routed database, kept as 6_vt_start until the round runs again, and times it
+# on sign-off's extraction of that layout (PARTITION_ECO_PARASITICS). Only when a cell was swapped are the final
+# report, the extraction and the GDS made again; the swaps leave every wire as it is.
+PARTITION_VT_SETUP_MARGIN ?= 5
+PARTITION_VT_HOLD_FLOOR   ?= 20
+partition-eco-final:
+	@echo "== partition post-route flavour swaps in $(PARTITION_VARIANT)"
+	@test -f $(PARTITION_RESULTS)/6_final.odb || \
+	  { echo "partition post-route: no routed database in $(PARTITION_RESULTS)"; exit 1; }
+	@if [ ! -f $(PARTITION_RESULTS)/6_vt_start.odb ] || [ $(PARTITION_RESULTS)/6_eco.done -nt $(PARTITION_RESULTS)/6_vt_start.odb ]; then \
+	  for ext in odb sdc; do cp $(PARTITION_RESULTS)/6_final.$$ext $(PARTITION_RESULTS)/6_vt_start.$$ext || exit 1; done; \
+	fi
+	$(PARTITION_RUN) RUN_SCRIPT=$(PARTITION_HOOKS)/partition_vt_swap.tcl RUN_LOG_NAME_STEM=partition_vt_swap \
+	  PARTITION_ECO_PARASITICS=$(PARTITION_ECO_PARASITICS) PARTITION_VT_SETUP_MARGIN=$(PARTITION_VT_SETUP_MARGIN) \
+	  PARTITION_VT_HOLD_FLOOR=$(PARTITION_VT_HOLD_FLOOR)
+	@if [ -f $(PARTITION_RESULTS)/6_vt_swapped ]; then \
+	  $(PARTITION_ORFS) do-6_report do-gds && \
+	  $(PARTITION_RUN) RUN_SCRIPT=$(PARTITION_HOOKS)/partition_report.tcl RUN_LOG_NAME_STEM=partition_final_report \
+	    PARTITION_STAGE=6_final; \
+	else echo "partition post-route: nothing swapped, the round's database stands"; fi
 
 # Write the abstract for the top's placement
 # Each timing view is written in a session of its own, with one corner loaded, so that
