@@ -86,8 +86,10 @@ model-negative:
 # round is timed on the final partition's views with the flow's own extraction of the top's base layout (the same
 # extractor and rules as sign-off's). The partition's round reroutes every signal net, and its routed setup slack
 # came out at +12.1 ps at SS in run 038 and at -0.2 ps in run 039 from the same placement and guides: a post-route
-# stage then swaps LVT cells on the paths under 5 ps to SLVT, on sign-off's extraction of the routed round, with no
-# wire changed. What the top's ECO rounds of runs 022 to 034 added stands in its base build:
+# stage then swaps LVT cells on the paths under 5 ps (20 ps from an input or to an output port) to SLVT, on
+# sign-off's extraction of the routed round, with no wire changed. The ports' margin covers the window of clock-pin
+# arrival that the design plan allows the eight instances: in run 039 two instances' pins were reached 11 ps earlier
+# than the budgets assume, and flat timing read -1.8 ps on rp_cpl_ready into the completion FIFO's clock gate. What the top's ECO rounds of runs 022 to 034 added stands in its base build:
 # the trunk's spacing, SLVT register trees and SLVT completion-ready port buffers (flow settings); the round itself
 # balances the trunk's node drives on the routed parasitics, as round eco2 did by hand.
 FINAL = PARTITION_VARIANT=final TOP_VARIANT=final

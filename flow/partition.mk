@@ -112,6 +112,7 @@ partition-signoff:
 # report, the extraction and the GDS made again; the swaps leave every wire as it is.
 PARTITION_VT_SETUP_MARGIN ?= 5
 PARTITION_VT_HOLD_FLOOR   ?= 20
+PARTITION_VT_PORT_MARGIN  ?= 20
 partition-eco-final:
 	@echo "== partition post-route flavour swaps in $(PARTITION_VARIANT)"
 	@test -f $(PARTITION_RESULTS)/6_final.odb || \
@@ -121,7 +122,7 @@ partition-eco-final:
 	fi
 	$(PARTITION_RUN) RUN_SCRIPT=$(PARTITION_HOOKS)/partition_vt_swap.tcl RUN_LOG_NAME_STEM=partition_vt_swap \
 	  PARTITION_ECO_PARASITICS=$(PARTITION_ECO_PARASITICS) PARTITION_VT_SETUP_MARGIN=$(PARTITION_VT_SETUP_MARGIN) \
-	  PARTITION_VT_HOLD_FLOOR=$(PARTITION_VT_HOLD_FLOOR)
+	  PARTITION_VT_HOLD_FLOOR=$(PARTITION_VT_HOLD_FLOOR) PARTITION_VT_PORT_MARGIN=$(PARTITION_VT_PORT_MARGIN)
 	@if [ -f $(PARTITION_RESULTS)/6_vt_swapped ]; then \
 	  $(PARTITION_ORFS) do-6_report do-gds && \
 	  $(PARTITION_RUN) RUN_SCRIPT=$(PARTITION_HOOKS)/partition_report.tcl RUN_LOG_NAME_STEM=partition_final_report \

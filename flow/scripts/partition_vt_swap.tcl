@@ -3,7 +3,8 @@
 # The round reroutes every signal net after its repair, so its routed setup slack can come out some picoseconds
 # away from what it repaired to: in run 038 the round routed to +12.1 ps at SS, in run 039 the same round (same
 # placement, same guides) routed to -0.2 ps. This stage times the routed round on sign-off's own extraction,
-# one SPEF a corner, and swaps LVT cells on each setup path that lies under the margin to their SLVT twins. The
+# one SPEF a corner, and swaps LVT cells on each setup path that lies under the margin (a wider one for paths at
+# the ports) to their SLVT twins. The
 # twins have the same outline, pins and obstructions on every routing layer (only the threshold-voltage layer of
 # the cell differs), so no wire changes and nothing is routed again. A cell is swapped only where its hold slack
 # at every corner stays well above the swap's gain. With every path above the margin the stage writes nothing.
@@ -12,6 +13,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_vt_start.odb 6_vt_start.sdc
 set block [ord::get_db_block]
 set margin $::env(PARTITION_VT_SETUP_MARGIN)
+set port_margin $::env(PARTITION_VT_PORT_MARGIN)
 set hold_floor $::env(PARTITION_VT_HOLD_FLOOR)
 set max_passes 40
 
@@ -30,15 +32,30 @@ set ::clock_tree_built 1
 source $::env(PARTITION_SDC)
 set_propagated_clock [all_clocks]
 
-proc vt_figures {label margin} {
+# The setup paths under their margin: the port margin for a path from an input port or to an output port, which
+# flat timing reads with the top's clock-pin arrival instead of the budget's (the design plan allows the eight pins a
+# window of 20 ps), and the plain margin for the rest
+proc vt_paths {margin port_margin} {
+  set found {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max [expr {max($margin, $port_margin)}]] {
+    set at_port [expr {[get_property [get_property $path_end startpoint] is_port] ||
+                       [get_property [get_property $path_end endpoint] is_port]}]
+    if {[get_property $path_end slack] < ($at_port ? $port_margin : $margin)} {
+      lappend found $path_end
+    }
+  }
+  return $found
+}
+
+proc vt_figures {label margin port_margin} {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
   puts [format "%s: setup worst %.2f ps, hold worst %.2f ps, setup endpoints under the margin %d" $label \
-    [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] \
-    [llength [find_timing_paths -path_delay max -group_path_count 100000 -slack_max $margin]]]
+    [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] [llength [vt_paths $margin $port_margin]]]
   return [list [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
 }
-lassign [vt_figures "Before the swaps" $margin] setup_before hold_before
+lassign [vt_figures "Before the swaps" $margin $port_margin] setup_before hold_before
 
 # The SLVT twin of a cell, or "" when it has none or is no LVT cell
 proc vt_twin {inst} {
@@ -54,7 +71,7 @@ proc vt_twin {inst} {
 # the registers' launch and capture both change with a flop's.
 set swaps {}
 for {set pass 1} {$pass <= $max_passes} {incr pass} {
-  set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
+  set paths [vt_paths $margin $port_margin]
   if {[llength $paths] == 0} {
     break
   }
@@ -110,7 +127,7 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
     lappend swaps [list [$inst getName] $old [$twin getName] $slack]
     incr swapped_in_pass
   }
-  puts "Pass $pass: [llength $paths] setup endpoints under $margin ps, $swapped_in_pass cells swapped"
+  puts "Pass $pass: [llength $paths] setup endpoints under $margin ps ($port_margin ps at ports), $swapped_in_pass cells swapped"
   if {$swapped_in_pass == 0} {
     break
   }
@@ -119,7 +136,7 @@ foreach swap $swaps {
   lassign $swap name old new slack
   puts "Swapped $name $old -> $new (path slack $slack ps)"
 }
-lassign [vt_figures "After [llength $swaps] swaps" $margin] setup_after hold_after
+lassign [vt_figures "After [llength $swaps] swaps" $margin $port_margin] setup_after hold_after
 
 # Write nothing when nothing was swapped
 set marker $::env(RESULTS_DIR)/6_vt_swapped
