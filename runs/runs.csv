@@ -56,3 +56,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 038_release_run/partition,iotlb_partition,make signoff: base and ECO round final,12.1,0,6.7,,0,5959.6,"clean clone of a1becf0; clock balance 125.7 to 61.3 ps at the tree, 62.1 ps routed; SIGNOFF PASS under --release; IR 0.62%/0.57%; mutants 29/30 and 20/20"
 038_release_run/top_round,timmins_iotlb,make signoff: base and ECO round,11.3,0,3.8,0,0,,"trunk balance 19.5 to 7.1 ps at SS; 644 slew buffers, every net rerouted; sign-off --release FAIL on electrical (4 pins, 357.8 ps worst) and stopped; flat PASS (setup +0.5, hold +4.6)"
 038_release_run/top_final,timmins_iotlb,post-route stage (d941feb) and sign-off,5.0,0,4.7,,0,,"2 resized and 13 buffers, 17 nets rerouted; sign-off --release FAIL on record only (wire length 3% under eco5's record), 29 checks passed, IR 1.07%/0.87%; record renewed; flat PASS (setup +0.5 ps, hold +4.7 ps)"
+039_release_run/partition_round,iotlb_partition,make signoff: base and ECO round final (c65e250),-0.17,-0.17,7.2,,0,5960.9,"clean clone of c65e250; routed setup -0.17 ps against +12.1 in run 038 from the same placement and guides (detailed routing differs in 20749 of 45202 nets); sign-off --release FAIL on slack only, 28 checks passed"
+039_release_run/partition_final,iotlb_partition,post-route stage (38dbf74) and sign-off,12.4,0,7.2,,0,5960.9,"16 LVT cells swapped to SLVT, no wire changed; sign-off --release SIGNOFF PASS (29 checks) on a copy with the same DEF; scan and reset pass"
+039_release_run/top_final,timmins_iotlb,ECO round and post-route stage; sign-off at 38dbf74,4.5,0,5.0,0,0,3616.7,"trunk balance 12.8 to 4.1 ps at SS before the round's reroute, 10.6 ps in flat timing; sign-off --release FAIL on levels (no partition run had judged the swapped GDS in that folder) and record (power 11.2 mW: partitions' power not counted); 28 checks passed; flat FAIL setup -1.8 ps (rp7/rp3_cpl_ready)"
+039_release_run/flat_935e3b4,both,post-route stage with the 20 ps port margin; flat timing,8.5,0,5.0,,,,"19 swaps in the partition; flat PASS in both modes at SS and FF, all eight instances; neither level's sign-off rerun on it at the time of this row"

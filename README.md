@@ -10,16 +10,15 @@ gatherer and the APB4 register block. It is built in ASAP7 at 900 MHz with OpenR
 ![Floorplan of both levels after make signoff (run 038): the eight partitions with their SRAM rows and root-port bands, the spine's units, the clock trunk and the east column (make floorplan-picture)](runs/floorplan.png)
 
 `make signoff` builds both levels from a clean checkout: each level to GDS in the variant `base`, then one ECO
-round into the variant `final`, the top's round followed by a post-route repair on its own extraction. Run 038 ran
-it from a clean clone of commit a1becf0: the partition (213.30 x 106.65 um, 22,748 um2, 44,299 placed cells) gives
-SIGNOFF PASS under `signoff run --release`, and flat timing of both levels passes in both modes at SS and FF in all
-eight instances. The top's sign-off on that commit failed on four slew pins of its ECO round's repair buffers
-(357.8 ps against 320 at worst). Commit d941feb adds the post-route stage to `make signoff`; on the release run's
-round it left no pin over the limit, and the top's `signoff run --release` then passed 29 checks and failed only
-`record`, whose wire length lay 3% under the figure recorded for the earlier layout. That figure has been renewed,
-and the full sign-off has not been run again since. **The top is therefore not signed off, and neither is the
-design:** a clean run of d941feb from an empty build/ has not been made, so Release 1.0 has not been made (see
-below). The RTL is frozen.
+round into the variant `final`, each round followed by a post-route stage on its own extraction (the top's repairs
+and reroutes the changed nets; the partition's swaps LVT cells to SLVT on the thinnest setup paths, with no wire
+changed). The partition (213.30 x 106.65 um, 22,748 um2, about 44,300 placed cells) has given SIGNOFF PASS under
+`signoff run --release` (runs 038 and 039), and flat timing of both levels has passed in both modes at SS and FF in
+all eight instances (runs 038 and 039). **The top is not signed off, and neither is the design; Release 1.0 has not
+been made** (see below): no clean-checkout `make signoff` at one commit has given SIGNOFF PASS at both levels. In
+the latest clean run (run 039, commit c65e250) the partition's routed round missed setup by 0.17 ps; the stages
+added since (commits 38dbf74 and 935e3b4) were run on that run's build, not from an empty build/. The RTL is
+frozen.
 
 ## Targets and results
 
@@ -65,34 +64,36 @@ Verification results:
 ## Release 1.0
 
 Release 1.0 has not been made: no clean-checkout `make signoff` at one commit has given SIGNOFF PASS at both levels,
-so the design is not signed off as a release.
+so the design is not signed off as a release. Two clean runs have been made.
 
-Run 038 was that run at commit a1becf0, started from a fresh clone with build/ empty. Every stage finished, and:
+Run 039 ran `make signoff` from a fresh clone of commit c65e250 with build/ empty, started at 22:56 UTC
+(`runs/039_release_run.rst`):
 
 | Item | Result |
 |---|---|
-| Partition, `signoff run --release` | SIGNOFF PASS |
-| Top, `signoff run --release` | **FAIL** on `electrical`: four pins over the 320 ps slew limit at SS, worst `wire21492/Y` at 357.8 ps, all on nets of buffers that the top's ECO round inserted and timed without wire; stopped after 44 minutes (the checks up to `lvs` had passed) |
-| Flat timing, both modes, SS and FF, eight instances | PASS, setup +0.5 ps, hold +4.6 ps |
+| Partition, `signoff run --release` (c65e250) | **FAIL** on `slack` alone: setup -0.17 ps at SS; 28 checks passed. The round routed every signal net again and came out at -0.17 ps, where run 038's same round (same placement and guides) came out at +12.1 ps: detailed routing does not repeat at a fixed thread count here |
+| Partition after the post-route stage of 38dbf74 (16 SLVT swaps, no wire changed) | SIGNOFF PASS under `--release`, 29 checks; setup +12.4 ps at SS, hold +7.2 ps at FF (run on a copy with the same layout) |
+| Top, `signoff run --release` (step 4 at 38dbf74) | **FAIL** on `levels` and `record`, 28 checks passed: in that build folder no partition run had judged the partition's GDS after the swaps, and so the partitions' power was not counted (11.2 mW against 577.6 recorded). Setup +4.5 ps at SS, hold +5.0 ps at FF, no slew pin over (262.2 ps worst), IR drop 0.96%, 0 DRC |
+| Flat timing, both modes, SS and FF, eight instances (38dbf74) | **FAIL**: setup -1.8 ps at SS on `rp7_cpl_ready` and -1.5 ps on `rp3_cpl_ready` into the completion FIFO's clock gate; those instances' clock pins are reached 11 ps before the budgets' assumption. Hold +5.0 ps |
+| The same with the stage's 20 ps margin at the partition's ports (935e3b4, on a copy) | Flat timing PASS: setup +8.5 ps at SS, hold +5.0 ps at FF; neither level's full sign-off was run on it before the session ended |
 | Own checks: scan shift of both levels, reset, channels, SLVT, partition clock, hand-off views | pass |
 
-Commit d941feb adds the stage that the miss called for: a post-route repair of the top on its round's own
-extraction, with only the changed nets routed again (`make top-eco-final`, in step 3 of `make signoff`). It ran on
-a copy of run 038's build, followed by step 4 of `make signoff` at d941feb: it left no pin over the slew limit (worst 250.9 ps), and the top's `signoff run --release` passed 29 checks and failed only `record`: the top's wire length, 915,940 um, lay 3% under the 944,711 um recorded for the earlier layout `eco5` (2% allowed). `signoff run --only routing,record --record` renewed that figure in `runs/signoff.csv`; the full sign-off has not been run again since. Flat timing passed (setup +0.5 ps at SS, hold +4.7 ps at FF), as did every own check (scan shift of both levels, channels, SLVT share, partition clock, hand-off views).
-
-Stage times of run 038, with stages on one line side by side:
+Stage times of run 039 (stages on one line side by side; the partition's post-route stage ran later, beside the
+top's, and sits inside step 2 in `make signoff`):
 
 | Step | Stages (threads) and wall times |
 |---|---|
-| 1 | partition to GDS, `base` (8): 63 min; its views: 2 min |
-| 2 | partition extraction 1 min, ECO round `final` (8) 40 min, views 2 min, beside top placement 13 min, tree 2 min, global route 5 min, detailed route (8) 37 min, final report and GDS 4 min |
-| 3 | partition sign-off `--release` (4 jobs) 22 min, scan shift 2 min, reset 0.1 min, beside the top's ECO round (12) 35 min |
-| 3, post-route (d941feb) | top repair and reroute of changed nets (12): 29 min |
-| 4 | top sign-off `--release` (8 jobs): 73 min, beside hand-off 8 min, top scan shift 3 min, own checks 2 min, flat timing 22 min, budget record |
+| 1 | partition to GDS, `base` (8): 55 min; its views: 2 min |
+| 2 | partition extraction 1 min, ECO round `final` (8) 39 min, extraction 1 min, post-route stage 5 min, views 2 min, beside top placement 13 min, tree 2 min, global route 4 min, detailed route (8) 39 min, final report and GDS 4 min |
+| 3 | partition sign-off `--release` (4 jobs) 23 min, scan shift 1 min, reset 0.1 min, beside the top's ECO round (12) 37 min and its post-route stage 29 min |
+| 4 | top sign-off `--release` (8 jobs) 74 min, beside hand-off 7 min, top scan shift 2 min, own checks 2 min, flat timing 22 min, budget record |
 
-The critical path is the top's: 2 h 41 min to the end of its ECO round, 29 minutes of post-route repair and
-73 minutes of sign-off, 4 h 24 min in all, under the aim of five hours. Run 038 is recorded in
-`runs/038_release_run.rst`.
+The critical path is the top's, about 4 h 18 min: 57 minutes of partition build, 62 of top build, 65 of ECO round
+and post-route stage and 74 of sign-off, under the aim of five hours.
+
+Run 038, at a1becf0, gave the partition SIGNOFF PASS and flat timing PASS (setup +0.5 ps, hold +4.7 ps); the top's
+sign-off failed on slew, and after the top's post-route stage (d941feb, on a copy of the build) passed 29 checks and
+failed only `record`, since renewed (`runs/038_release_run.rst`).
 
 ## RTL freeze
 
@@ -125,7 +126,7 @@ on this machine, with an empty HOME.
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | The top's stages, each from the database of the stage before, on the views of the partition's variant `TOP_PARTITION_VARIANT` (`make signoff` passes `base`) |
 | `make top-eco` | An ECO round on the routed top in a variant of its own: the trunk's node drives balanced on the extraction (`TOP_ECO_TRUNK_BALANCE`), flavor swaps that keep wires (`TOP_ECO_CLOCK_FLAVOR`, `TOP_ECO_FLAVOR_SWAPS`), named cell swaps (`TOP_ECO_SWAPS`), nets routed again under a wider spacing (`TOP_ECO_REROUTE_NETS`), slew and hold repair, then routing of every signal net or of the changed nets only (`TOP_ECO_REROUTE_ALL`); `make top-eco-final` is the round of `make signoff` |
 | `make partition-eco-final` | The partition's post-route stage: on sign-off's extraction of the routed round (`PARTITION_ECO_PARASITICS`), LVT cells on each setup path under `PARTITION_VT_SETUP_MARGIN` (5 ps), or under `PARTITION_VT_PORT_MARGIN` (20 ps) for a path from an input or to an output port, swapped to their SLVT twins, which have the same pins and obstructions, where the cell's hold slack is at least `PARTITION_VT_HOLD_FLOOR` (20 ps); no wire changes, and with nothing to swap nothing is written |
-| `make signoff` | Both levels from a clean checkout: each level to GDS in the variant `base` and one ECO round into the variant `final` (the top's round writes `eco` and its post-route stage `final`), the top built on the partition's `base` views and repaired on its `final` views, both sign-off runs with `--release`, the hand-off views, the own checks, flat timing and the budget record, in four steps with independent stages side by side; each stage's wall time goes to `build/stage_times.csv` |
+| `make signoff` | Both levels from a clean checkout: each level to GDS in the variant `base` and one ECO round into the variant `final` (the top's round writes `eco` and its post-route stage `final`; the partition's post-route stage rewrites `final` only when it swaps a cell), the top built on the partition's `base` views and repaired on its `final` views, both sign-off runs with `--release`, the hand-off views, the own checks, flat timing and the budget record, in four steps with independent stages side by side; each stage's wall time goes to `build/stage_times.csv` |
 | `make check-levels` | Channel widths, SLVT share at each level, partition clock insertion and skew, utilization |
 | `make flat-timing` | Flat timing of both final netlists with their SPEF (one per instance), SS and FF, both modes, and the budget record |
 | `make reset-x`, `make scan-shift`, `make top-scan-check` | Four-state reset simulation, and scan shift through every chain of the partition and the top |
@@ -142,22 +143,30 @@ table, and `doc/protocol_models.rst` the models. The run records are in `runs/`,
 
 ## Open items
 
-- Release 1.0: no clean-checkout `make signoff` at one commit has given SIGNOFF PASS at both levels. Run 038 at
-  a1becf0 failed the top's sign-off on slew; the post-route stage of d941feb was run on that run's build, not from
-  an empty build/ (Release 1.0 above).
-- The top's full sign-off has not been run on the renewed record: the last full run, on the post-route layout of
-  run 038, failed only `record`. A clean run of d941feb or later, started early in a session, should give both
-  levels' verdicts and the release.
-- The critical path of `make signoff` is about 4 h 24 min on this machine (run 038, with the post-route stage),
-  under the aim of five hours but with no room for a second round.
+- Release 1.0: no clean-checkout `make signoff` at one commit has given SIGNOFF PASS at both levels. Run 039 at
+  c65e250 failed the partition's sign-off by 0.17 ps; the partition's post-route stage (38dbf74, with the port
+  margin of 935e3b4) was run on that run's build, not from an empty build/, and the top's full sign-off has not
+  been run on a partition that its own sign-off judged in the same build folder (Release 1.0 above). A clean run
+  of 935e3b4 or later, started early in a session, should give both levels' verdicts and the release.
+- Detailed routing does not repeat at a fixed thread count on this machine: runs 038 and 039 routed the same
+  placement and guides differently (20,749 of 45,202 partition nets), and the partition's round moved 12 ps. The
+  post-route stages of both levels take up such spread; how wide it can be is known from these two runs only.
+- The critical path of `make signoff` is about 4 h 18 to 4 h 24 min on this machine (runs 038 and 039), under the
+  aim of five hours but with no room for a second round.
 - The layouts that `signoff` passed before, the partition's `eco2` (runs 020 and 035) and the top's `eco5` (run
   034), came from a synthesized partition netlist that a clean rebuild no longer gives: the same 6,790 flops and 82
-  clock gates, grouped differently (run 037); why was not isolated. Their rounds are no longer in the Makefile,
+  clock gates, grouped differently (run 037); why was not isolated. Two clean rebuilds (runs 038 and 039) give the same
+  netlist byte for byte. Their rounds are no longer in the Makefile,
   and the sign-off configuration now reads the variants `final`.
 - The partition's clock skew is 62.1 ps at SS against the plan's aim of 60 ps (limit 80), after the clock balance
   step moved 124 register groups later (run 038).
-- Flat setup across the levels is +0.5 ps at SS, inside the 4 to 6 ps by which flat timing can read a block
-  worse than alone (`rp4_cpl_ready` and `rp2_cpl_ready` into the completion FIFO's clock gate, +0.5 and +0.6 ps, run 038; the partition alone keeps +12.1 ps).
+- Flat setup across the levels on `rp_cpl_ready` into the completion FIFO's clock gate is the thinnest path: +0.5 ps
+  in run 038, -1.8 ps in run 039 at 38dbf74 (instances 3 and 7, whose clock pins the routed trunk reaches 11 ps
+  before the budgets' assumption), +8.5 ps once the partition's stage keeps 20 ps at its ports (935e3b4, on a copy
+  of run 039's build).
+- The top's round balances the trunk's node drives before it reroutes every signal net, and the reroute undoes
+  part of it (4.1 ps of pin spread at SS before, 10.6 ps in flat timing after, run 039); the post-route stage does
+  not balance again.
 - The trunk's long nets along the spine's middle line are routed as staircases of M5 to M7 jogs where the root,
   half and column nets share one line; the ECO round's balance on the routed extraction corrects the pins' spread
   (19.5 to 7.1 ps at SS, run 038), but the cause is in the tree step's geometry and is not removed.
