@@ -132,8 +132,9 @@ At 935e3b4 the stage also swaps paths at the partition's ports under 20 ps. On a
 cells (the 16 above, ``input585`` and ``hold7690`` on ``rp_cpl_ready``, and ``u_rp_interface/u_cpl_fifo/_1469_``),
 setup +17.35 ps and hold +7.15 ps in the partition alone, and its views changed in 16 lines a corner. Flat timing
 of that partition with the top of this run: **PASS** in both modes at SS and FF in all eight instances. The
-partition's sign-off of that layout was started at the end of the session; the top's sign-off on its views was
-not run.
+partition's ``signoff run --release`` of that layout: SIGNOFF PASS, 29 checks passed, setup +17.4 ps at SS, hold
++7.2 ps at FF, record within its bars. The top's sign-off on its views was started after it, in the same build
+folder, at the end of the session.
 
 .. list-table:: Worst flat slack, functional mode (ps)
    :header-rows: 1
