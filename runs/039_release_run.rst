@@ -133,8 +133,12 @@ cells (the 16 above, ``input585`` and ``hold7690`` on ``rp_cpl_ready``, and ``u_
 setup +17.35 ps and hold +7.15 ps in the partition alone, and its views changed in 16 lines a corner. Flat timing
 of that partition with the top of this run: **PASS** in both modes at SS and FF in all eight instances. The
 partition's ``signoff run --release`` of that layout: SIGNOFF PASS, 29 checks passed, setup +17.4 ps at SS, hold
-+7.2 ps at FF, record within its bars. The top's sign-off on its views was started after it, in the same build
-folder, at the end of the session.
++7.2 ps at FF, record within its bars. The top's ``signoff run --release`` on its views, in the same build folder,
+had passed 25 checks (slack, electrical, ir, power and routing among them) and failed ``lvs`` when the session
+ended after 77 minutes: the top's GDS, copied from run 039, holds the partition as drawn before these 19 swaps
+(``iotlb_partition is not drawn as in its library``). In ``make signoff`` the top's post-route stage writes its GDS
+after the partition's stage, as it did at 38dbf74, where ``lvs`` passed. drc, levels, goals and record had not
+reported, so the top has no verdict on this layout.
 
 .. list-table:: Worst flat slack, functional mode (ps)
    :header-rows: 1

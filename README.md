@@ -75,7 +75,7 @@ Run 039 ran `make signoff` from a fresh clone of commit c65e250 with build/ empt
 | Partition after the post-route stage of 38dbf74 (16 SLVT swaps, no wire changed) | SIGNOFF PASS under `--release`, 29 checks; setup +12.4 ps at SS, hold +7.2 ps at FF (run on a copy with the same layout) |
 | Top, `signoff run --release` (step 4 at 38dbf74) | **FAIL** on `levels` and `record`, 28 checks passed: in that build folder no partition run had judged the partition's GDS after the swaps, and so the partitions' power was not counted (11.2 mW against 577.6 recorded). Setup +4.5 ps at SS, hold +5.0 ps at FF, no slew pin over (262.2 ps worst), IR drop 0.96%, 0 DRC |
 | Flat timing, both modes, SS and FF, eight instances (38dbf74) | **FAIL**: setup -1.8 ps at SS on `rp7_cpl_ready` and -1.5 ps on `rp3_cpl_ready` into the completion FIFO's clock gate; those instances' clock pins are reached 11 ps before the budgets' assumption. Hold +5.0 ps |
-| The same with the stage's 20 ps margin at the partition's ports (935e3b4, on a copy) | Flat timing PASS: setup +8.5 ps at SS, hold +5.0 ps at FF; partition `signoff run --release` SIGNOFF PASS (setup +17.4 ps, hold +7.2 ps); the top's sign-off on it was started at the end of the session |
+| The same with the stage's 20 ps margin at the partition's ports (935e3b4, on a copy) | Flat timing PASS: setup +8.5 ps at SS, hold +5.0 ps at FF; partition `signoff run --release` SIGNOFF PASS (setup +17.4 ps, hold +7.2 ps); the top's `--release` run on it passed 25 checks and failed `lvs`, since the top's GDS copied from run 039 holds the partition drawn before these swaps; it was stopped unfinished, so it has no verdict |
 | Own checks: scan shift of both levels, reset, channels, SLVT, partition clock, hand-off views | pass |
 
 Stage times of run 039 (stages on one line side by side; the partition's post-route stage ran later, beside the
