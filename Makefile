@@ -27,6 +27,7 @@ CI_VARIANTS = -D variant=base
 ci:
 	$(MAKE) --no-print-directory -j 3 ci-function-partition ci-function-top ci-flow
 	$(MAKE) --no-print-directory early reset-x reset-x-bad scan-shift SCAN_ODB=$(CI_PARTITION_ODB)
+	$(MAKE) --no-print-directory top-eco-open-check
 	@echo "ci: every check passed"
 
 # run the benches, coverage and mutants at both levels
@@ -107,7 +108,7 @@ signoff:
 	@echo "signoff: every stage passed"; cat build/stage_times.csv
 
 .PHONY: signoff-step2-partition signoff-step2-top signoff-step3-partition signoff-step3-top
-.PHONY: signoff-step4-top signoff-step4-checks top-eco-round top-eco-final
+.PHONY: signoff-step4-top signoff-step4-checks top-eco-round top-eco-final top-eco-open-check
 signoff-step2-partition:
 	$(STAGE) partition-parasitics-base $(SIGNOFF) run signoff/iotlb_partition.toml -D variant=base --only parasitics --out build/signoff/iotlb_partition_base
 	$(STAGE) partition-eco $(MAKE) --no-print-directory -j1 partition-eco PARTITION_VARIANT=final PARTITION_ECO_FROM=base \
@@ -145,10 +146,19 @@ top-eco-round:
 # the last violations, repaired on the routed round's own extraction, with only the changed nets routed again
 # The round's repair buffers are timed without wire until they are routed, and with a 35% margin four of their nets
 # still came out over the slew limit at SS, by up to 37.8 ps (run 038). Here every net has its extracted wire, so
-# the repair sees those pins as they are.
+# the repair sees those pins as they are. The stage's own new buffers are again timed without wire until routed:
+# in run 040 one of them, a BUFx2 put beside its driver, left its load pin 33 ps over the limit at SS. So the stage
+# runs a first pass into the variant post, and when the flow's final report of that pass (extracted with the rules
+# that sign-off uses) shows any violation or negative setup slack (scripts/top_eco_open.py), a second pass into
+# final from post's extraction; otherwise post becomes final as it is (scripts/top_post_route.sh).
+TOP_POST_ROUTE = TOP_PARTITION_VARIANT=final TOP_ECO_HOLD_MARGIN=1.5 TOP_ECO_SLEW_MARGIN=20 TOP_ECO_REROUTE_ALL=0 \
+  TOP_ECO_TRUNK_BALANCE=0
 top-eco-final:
-	$(MAKE) --no-print-directory -j1 top-eco TOP_VARIANT=final TOP_ECO_FROM=eco TOP_PARTITION_VARIANT=final \
-	  TOP_ECO_HOLD_MARGIN=1.5 TOP_ECO_SLEW_MARGIN=20 TOP_ECO_REROUTE_ALL=0 TOP_ECO_TRUNK_BALANCE=0
+	scripts/top_post_route.sh build/timmins_iotlb eco post final $(TOP_POST_ROUTE)
+
+# show the post-route stage's report reader deciding clean, open and unreadable stand-in reports as it must
+top-eco-open-check:
+	tests/checks/top_eco_open_bad.sh
 
 signoff-step4-top:
 	$(STAGE) top-signoff $(SIGNOFF) run signoff/timmins_iotlb.toml $(FINAL_VARS) -j 8 $(SIGNOFF_RELEASE) --out build/signoff/timmins_iotlb
