@@ -54,7 +54,7 @@ is then written with the newer one.
      - ``make top-handoff``
    * - Budget record
      - the Timmins-IOTLB budget record
-     - ``make budget-record``, from the budget records of flat timing runs 019 and 038
+     - ``make budget-record``, from the budget records of flat timing runs 019 and 040
 
 Each SDC is the level's single constraint set for one mode, resolved: it is read on the final database with its
 SPEF and written out again, so the port delays carry their reference registers and the file needs none of the

@@ -60,3 +60,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 039_release_run/partition_final,iotlb_partition,post-route stage (38dbf74) and sign-off,12.4,0,7.2,,0,5960.9,"16 LVT cells swapped to SLVT, no wire changed; sign-off --release SIGNOFF PASS (29 checks) on a copy with the same DEF; scan and reset pass"
 039_release_run/top_final,timmins_iotlb,ECO round and post-route stage; sign-off at 38dbf74,4.5,0,5.0,0,0,3616.7,"trunk balance 12.8 to 4.1 ps at SS before the round's reroute, 10.6 ps in flat timing; sign-off --release FAIL on levels (no partition run had judged the swapped GDS in that folder) and record (power 11.2 mW: partitions' power not counted); 28 checks passed; flat FAIL setup -1.8 ps (rp7/rp3_cpl_ready)"
 039_release_run/flat_935e3b4,both,post-route stage with the 20 ps port margin; flat timing,8.5,0,5.0,,,,"19 swaps in the partition; flat PASS in both modes at SS and FF, all eight instances; partition sign-off --release SIGNOFF PASS (setup +17.4 ps, hold +7.2 ps)"
+040_release_run/partition_final,iotlb_partition,"make signoff: base, ECO round and post-route stage final (979b30f)",18.1,0,7.9,,0,5959.9,"clean clone of 979b30f; routed round -0.63 ps, 5 LVT cells swapped to SLVT (2 under 5 ps, 3 on rp_cpl_ready under the 20 ps port margin) to +18.11 ps; sign-off --release SIGNOFF PASS (29 checks); scan and reset pass"
+040_release_run/top_final,timmins_iotlb,"make signoff: base, ECO round eco and post-route stage final (979b30f)",16.4,0,2.2,0,0,3580.3,"trunk spread 8.0 ps at SS after the round's balance, 13.1 ps in flat timing; post-route stage left wire19131/A at 353.0 ps (a BUFx2 beside its driver, timed without wire); sign-off --release FAIL on electrical (that pin) and routing (clknet_0_clktap_1_net 64 nm from clktrunk_root_net on M6); 28 checks passed"
+040_release_run/flat,both,make flat-timing in make signoff (979b30f),7.1,0,2.2,,,,"flat PASS in both modes at SS and FF, all eight instances; worst setup rp2_cpl_ready into u_partition2's completion FIFO clock gate; budget record written"
