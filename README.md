@@ -86,8 +86,8 @@ Stage times of run 040 (stages on one line side by side):
 | 4 | top sign-off `--release` (8 jobs) 101 min, beside hand-off 7 min, top scan shift 2 min, own checks 2 min, flat timing 25 min, budget record |
 
 The critical path is the top's, 4 h 50 min: 63 minutes of partition build, 60 of top build, 67 of ECO round and
-post-route stage and 101 of sign-off. Step 1 shared the machine with a CI run for 17 minutes, and the top's sign-off
-with two trials of the post-route stage that the kernel stopped for want of memory; runs 038 and 039, with nothing
+post-route stage and 101 of sign-off. Step 1 ran beside a CI run for 17 minutes, and the top's sign-off beside
+two trials of the post-route stage that the kernel stopped for want of memory; runs 038 and 039, with nothing
 of that beside them, took about 4 h 18 to 4 h 24 min.
 
 Since run 040 the top's post-route stage runs a second pass when the flow's final report of its first pass shows a
