@@ -114,8 +114,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the benches, line and branch coverage and mutants of both levels under `signoff`, takes the partition
 through global placement and synthesizes the top, runs `signoff run --early` on both, and runs the floorplan,
 scan-shift and four-state reset checks, and the top post-route stage's report reader on stand-in reports
-(`make top-eco-open-check`). On a clean checkout of commit 979b30f it passed in 17 minutes (1,038 s, niced, beside
-step 1 of run 040) on this machine, with an empty HOME.
+(`make top-eco-open-check`). On a clean checkout of commit f65bba7 it passed in 18 minutes (1,060 s, niced, beside
+the post-route stage's second pass on run 040's build) on this machine, with an empty HOME.
 
 | Command | What it does |
 |---|---|
