@@ -431,6 +431,54 @@ if {$::env(TOP_ECO_REROUTE_ALL)} {
 }
 utl::info FLW 1114 "Cells moved: [dict size $moved], wires destroyed for rerouting: [llength $rerouted]"
 
+# Route the tree builder's rule nets again at triple spacing on M6 and M7
+# The tree builder gives the nets at its roots, the tap nets among them, a rule of double spacing (CTS_NDR_*), 64 nm
+# on M6 and M7, and the trunk's rule asks 64 nm as well. Between two such nets the detailed router keeps only the
+# rules' 64 nm, while the kit's spacing table asks 72 nm beside a wire over 33 nm wide, as the trunk's 96 nm wires
+# are. Run 040's post-route stage routed clknet_0_clktap_1_net (CTS_NDR_8) again 64 nm from the trunk's root wire on
+# M6, and sign-off's routing check failed on it; in that run's layouts every other M6 or M7 wire within 200 nm of
+# the trunk belonged to a net without a rule, and kept at least 72 nm. So each such net that is to be routed again
+# takes a copy of its rule with triple spacing (96 nm) on M6 and M7.
+set tree_rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$net isSpecial] || [$net getWire] ne "NULL"} {
+    continue
+  }
+  set rule_name [$rule getName]
+  if {![string match CTS_NDR_* $rule_name]} {
+    continue
+  }
+  set wide_name TOP_${rule_name}_3S
+  if {[$block findNonDefaultRule $wide_name] eq "NULL"} {
+    set widths {}
+    set spacings {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] ne "ROUTING"} {
+        continue
+      }
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule eq "NULL"} {
+        continue
+      }
+      set layer_name [$layer getName]
+      set spacing [$layer_rule getSpacing]
+      if {$layer_name in {M6 M7}} {
+        set spacing [expr {max($spacing, 3 * [$layer getSpacing])}]
+      }
+      lappend widths $layer_name [expr {double([$layer_rule getWidth]) / [$block getDbUnitsPerMicron]}]
+      if {$spacing > 0} {
+        lappend spacings $layer_name [expr {double($spacing) / [$block getDbUnitsPerMicron]}]
+      }
+    }
+    create_ndr -name $wide_name -width $widths -spacing $spacings
+    utl::info FLW 1129 "Rule $wide_name: widths $widths, spacings $spacings"
+  }
+  $net setNonDefaultRule [$block findNonDefaultRule $wide_name]
+  lappend tree_rules [$net getName]
+}
+utl::info FLW 1130 "Tree builder's rule nets routed again at triple spacing on M6 and M7: [llength $tree_rules] ([join $tree_rules {, }])"
+
 # Route the changed nets
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \

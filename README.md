@@ -148,14 +148,12 @@ table, and `doc/protocol_models.rst` the models. The run records are in `runs/`,
 
 - Release 1.0: no clean-checkout `make signoff` at one commit has given SIGNOFF PASS at both levels. Run 040 at
   979b30f ran every stage: the partition passed, flat timing passed, and the top failed `electrical` (one pin) and
-  `routing` (one spacing marker). A clean run after both fixes below, started early in a session, should give both
-  levels' verdicts and the release.
-- The top's ECO round reroutes every signal net, and a net rerouted beside the trunk's 96 nm wires on M6 and M7 can
-  land at the trunk rule's 64 nm instead of the kit's 72 nm: `clknet_0_clktap_1_net` beside `clktrunk_root_net` in
-  run 040 (sign-off `routing` FAIL), three tap nets in run 032; runs 038 and 039 came out clean. Not fixed: the
-  round should give the nets that run beside the trunk (the tap nets) the rule `TOP_TAP_3S` before it reroutes them,
-  or the post-route stage should find such pairs and reroute them under it; neither has been built or tried, and
-  triple spacing on the trunk itself overflowed global routing (run 036).
+  `routing` (one spacing marker). The next clean run carries both fixes below.
+- A net that an ECO of the top routes again beside the trunk's 96 nm wires on M6 and M7 could land at 64 nm instead
+  of the kit's 72 nm: `clknet_0_clktap_1_net` beside `clktrunk_root_net` in run 040's post-route stage (sign-off
+  `routing` FAIL), three tap nets in run 032. Run 040's net carries the tree builder's own rule of double spacing
+  (`CTS_NDR_8`). Both ECOs now give each such net that they route again 96 nm of spacing on M6 and M7 (design plan,
+  Clock trunk balance); no full run has been made with it yet.
 - The top's post-route stage times its new buffers without wire until they are routed. Its second pass (since run
   040) repairs what the first left, on the first pass's extraction; a pin left over by the second pass would go to
   sign-off unrepaired (the stage reports it).
