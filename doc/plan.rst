@@ -320,11 +320,15 @@ found the spacing clean (runs 022 and 029).
 
 The nets that came out 64 nm from the trunk are the tree builder's root nets, which carry its own rule of double
 spacing (``CTS_NDR_*``, 64 nm on M6 and M7): between two rule nets the detailed router keeps the rules' spacing and
-not the table's. In run 040 the post-route stage routed ``clknet_0_clktap_1_net`` (``CTS_NDR_8``) again 64 nm from
-the root wire on M6, and sign-off's routing check failed on it; every other M6 or M7 wire within 200 nm of the
-trunk in that run's layouts (base, round and post-route) belonged to a net without a rule, and none was nearer than
-72 nm. So every ECO (the round and the post-route stage) gives each such net that it routes again a copy of its rule
-with 96 nm of spacing on M6 and M7 (``TOP_CTS_NDR_<n>_3S``) before routing; the trunk keeps its rule and its wires.
+not the table's. In run 040 the post-route stage left ``clknet_0_clktap_1_net`` (``CTS_NDR_8``) 64 nm from the root
+wire on M6, and sign-off's routing check failed on it. The stage had not destroyed that net's wires: the detailed
+router rerouted it while it repaired its neighbours. In that run's base, round and post-route layouts every other M6
+or M7 wire within 200 nm of the trunk belonged to a net without a rule, and none was nearer than 72 nm. So each top
+ECO gives every rule net whose wires it destroys a copy of its rule with 96 nm of spacing on M6 and M7
+(``TOP_CTS_NDR_<n>_3S``) before routing. The ECO round of ``make signoff`` routes all of them again, so they all
+carry the wider rule into the post-route stage, whose router keeps it when it reroutes one. Global routing counts
+such a net as two M6 or M7 tracks under either rule, so the wider rule takes no capacity there. The trunk keeps its
+rule and its wires.
 
 Since the estimate that the tree step balances on does not see how the router lays the trunk, the trunk's nodes are
 balanced in the ECO round, on the routed layout's extraction (``TOP_ECO_TRUNK_BALANCE``): the round times the eight

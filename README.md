@@ -152,8 +152,9 @@ table, and `doc/protocol_models.rst` the models. The run records are in `runs/`,
 - A net that an ECO of the top routes again beside the trunk's 96 nm wires on M6 and M7 could land at 64 nm instead
   of the kit's 72 nm: `clknet_0_clktap_1_net` beside `clktrunk_root_net` in run 040's post-route stage (sign-off
   `routing` FAIL), three tap nets in run 032. Run 040's net carries the tree builder's own rule of double spacing
-  (`CTS_NDR_8`). Both ECOs now give each such net that they route again 96 nm of spacing on M6 and M7 (design plan,
-  Clock trunk balance); no full run has been made with it yet.
+  (`CTS_NDR_8`), and the router moved it while repairing its neighbours. The ECO round now gives every such net 96 nm
+  of spacing on M6 and M7 as it routes it again, and the post-route stage inherits the rule (design plan, Clock trunk
+  balance).
 - The top's post-route stage times its new buffers without wire until they are routed. Its second pass (since run
   040) repairs what the first left, on the first pass's extraction; a pin left over by the second pass would go to
   sign-off unrepaired (the stage reports it).
