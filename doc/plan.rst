@@ -330,6 +330,12 @@ carry the wider rule into the post-route stage, whose router keeps it when it re
 such a net as two M6 or M7 tracks under either rule, so the wider rule takes no capacity there. The trunk keeps its
 rule and its wires.
 
+The trunk's own wires are not safe from the ECOs either. The round keeps them, but the detailed router rips up
+and reroutes nets beside those that it routes while it repairs violations, and at the corners of 96 nm wires it
+does not hold the kit's 72 nm. In run 041 the round rerouted the west end of ``clktrunk_root_net`` so that it ends
+57.7 nm corner to corner from the M6 stub of ``clktrunk_entry_net`` at the root buffer's input pin (101 nm in the
+base layout), and sign-off's routing check failed on it. No step of the flow prevents that yet.
+
 Since the estimate that the tree step balances on does not see how the router lays the trunk, the trunk's nodes are
 balanced in the ECO round, on the routed layout's extraction (``TOP_ECO_TRUNK_BALANCE``): the round times the eight
 partition clock pins and picks, one node at a time over up to three passes, the drive (BUFx8, BUFx12f, BUFx16f or

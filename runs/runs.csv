@@ -63,3 +63,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 040_release_run/partition_final,iotlb_partition,"make signoff: base, ECO round and post-route stage final (979b30f)",18.1,0,7.9,,0,5959.9,"clean clone of 979b30f; routed round -0.63 ps, 5 LVT cells swapped to SLVT (2 under 5 ps, 3 on rp_cpl_ready under the 20 ps port margin) to +18.11 ps; sign-off --release SIGNOFF PASS (29 checks); scan and reset pass"
 040_release_run/top_final,timmins_iotlb,"make signoff: base, ECO round eco and post-route stage final (979b30f)",16.4,0,2.2,0,0,3580.3,"trunk spread 8.0 ps at SS after the round's balance, 13.1 ps in flat timing; post-route stage left wire19131/A at 353.0 ps (a BUFx2 beside its driver, timed without wire); sign-off --release FAIL on electrical (that pin) and routing (clknet_0_clktap_1_net 64 nm from clktrunk_root_net on M6); 28 checks passed"
 040_release_run/flat,both,make flat-timing in make signoff (979b30f),7.1,0,2.2,,,,"flat PASS in both modes at SS and FF, all eight instances; worst setup rp2_cpl_ready into u_partition2's completion FIFO clock gate; budget record written"
+041_release_run/partition_final,iotlb_partition,"make signoff: base, ECO round and post-route stage final (864a41b)",11.6,0,7.6,,0,5959.6,"clean clone of 864a41b; round -1.4 to +13.2 ps before routing; routed round +3.11 ps, 5 LVT cells swapped to SLVT to +11.56 ps; sign-off --release SIGNOFF PASS (29 checks); scan and reset pass"
+041_release_run/top_final,timmins_iotlb,"make signoff: base, ECO round eco and post-route stage final, one pass (864a41b)",13.7,0,5.3,0,0,3592.3,"22 tree-builder rule nets routed at 96 nm spacing on M6/M7 in the round; no tap net marker; post-route first pass clean, no second pass; sign-off --release FAIL on routing only: clktrunk_entry_net and clktrunk_root_net 57.7 nm corner to corner on M6 at the root buffer (the round's router rerouted the root net's west end); 29 checks passed, electrical among them"
+041_release_run/flat,both,make flat-timing in make signoff (864a41b),4.3,0,5.1,,,,"flat PASS in both modes at SS and FF, all eight instances; worst setup 4.3 ps across the levels into u_partition6; trunk pins 240.8 to 256.1 ps at SS (spread 15.3); budget record written"

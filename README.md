@@ -7,44 +7,45 @@ outstanding reads by epoch. The top level, `timmins_iotlb`, places the partition
 mirrored) around a spine that holds the walk arbiter, the in-order IOMMU response router, the invalidation
 gatherer and the APB4 register block. It is built in ASAP7 at 900 MHz with OpenROAD-flow-scripts.
 
-![Floorplan of both levels after make signoff (run 040): the eight partitions with their SRAM rows and root-port bands, the spine's units, the clock trunk and the east column (make floorplan-picture)](runs/floorplan.png)
+![Floorplan of both levels after make signoff (run 041): the eight partitions with their SRAM rows and root-port bands, the spine's units, the clock trunk and the east column (make floorplan-picture)](runs/floorplan.png)
 
 `make signoff` builds both levels from a clean checkout: each level to GDS in the variant `base`, then one ECO
 round into the variant `final`, each round followed by a post-route stage on its own extraction (the top's repairs
 and reroutes the changed nets, in a second pass when the first leaves a violation; the partition's swaps LVT cells
 to SLVT on the thinnest setup paths, with no wire changed). The partition (213.30 x 106.65 um, 22,748 um2, about
-44,300 placed cells) has given SIGNOFF PASS under `signoff run --release` (runs 038, 039 and 040), and flat timing of
-both levels has passed in both modes at SS and FF in all eight instances (runs 038, 039 and 040). **The top is not
+44,300 placed cells) has given SIGNOFF PASS under `signoff run --release` (runs 038 to 041), and flat timing of
+both levels has passed in both modes at SS and FF in all eight instances (runs 038 to 041). **The top is not
 signed off, and neither is the design; Release 1.0 has not been made** (see below). In the latest clean run (run
-040, commit 979b30f) every stage ran and every own check passed, and the top's sign-off failed on two items: one pin
-33 ps over the slew limit, left by its post-route stage, and one M6 spacing marker between a tap net and the clock
-trunk, left by its ECO round. The first has a fix (the post-route stage's second pass), the second does not yet.
+041, commit 864a41b) every stage ran and every own check passed, and the top's sign-off failed on one item only:
+one M6 spacing marker, 57.7 nm corner to corner between two of the clock trunk's own nets at its root buffer,
+where the kit asks 72 nm; the ECO round's router had rerouted the end of one of them. It has no fix yet.
 The RTL is frozen.
 
 ## Targets and results
 
-Figures from run 040, the clean `make signoff` of commit 979b30f (both levels' `final` layouts).
+Figures from run 041, the clean `make signoff` of commit 864a41b (both levels' `final` layouts).
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Hit latency at most 5 cycles | 4 cycles (both benches) | 040 (sign-off `bench`) |
-| At least 1.0 request per cycle per port | 1.0 (both benches) | 040 (sign-off `bench`) |
-| 900 MHz, setup at SS with 5% OCV and 33 ps | partition +18.1 ps (sign-off); top +16.4 ps (sign-off on the partition's views); flat +7.1 ps across the levels (`rp2_cpl_ready` into `u_partition2`'s completion FIFO clock gate), all instances and modes | 040 |
-| Hold at every corner | partition +7.9 ps at FF against the rebudgeted 6 ps (sign-off); top +2.2 ps at FF (sign-off on the views); flat +2.2 ps at FF in the top, +5.2 ps or more in the partitions, all instances and modes | 040 |
-| Slew at most 320 ps | partition: no pin over; **top: one pin over**, `wire19131/A` at 353.0 ps at SS (sign-off `electrical` FAIL) | 040 |
-| Partition start utilization 53% | 52.8% at placement, 55.2% after its ECO round | 040 |
-| Plain channels at most 12 um | 9.948 to 9.996 um (`make check-channels`) | 040 |
-| SLVT at most 28% of cells at each level | partition 0.6%, top 24.9% (`make check-slvt`) | 040 |
-| Partition clock insertion 350 ps and skew 80 ps (aims 320 and 60) | 303.5 ps and 61.1 ps at SS (`make check-levels`); the 60 ps aim is missed | 040 |
-| 595 ps insertion and 100 ps skew through the hierarchy | 556.5 ps and 77.7 ps at SS, flat (`make flat-timing`); 375.5 and 57.9 ps at FF | 040 |
-| Top trunk: partition clock pins within 20 ps (aim 10), at most 275 ps | 246.6 to 259.7 ps at SS (spread 13.1 ps, aim missed), 177.4 to 186.3 ps at FF (8.9 ps), flat | 040 |
-| Static IR drop: 1% in the partition, 2% in the top's grid | partition 0.62%; top 1.01% (VDD) and 0.88% (VSS) | 040 |
-| Partition outline at most 22,750 um2, top at most 280,200 um2 | 22,748 um2 and 280,160 um2 (sign-off goals) | 040 |
-| Flat timing in both modes for all eight instances after one rebudget | PASS (`RESULT: PASS`), setup +7.1 ps at SS, hold +2.2 ps at FF (+5.2 ps in the partitions) | 019 (before) and 040 (after) |
+| Hit latency at most 5 cycles | 4 cycles (both benches) | 041 (sign-off `bench`) |
+| At least 1.0 request per cycle per port | 1.0 (both benches) | 041 (sign-off `bench`) |
+| 900 MHz, setup at SS with 5% OCV and 33 ps | partition +11.6 ps (sign-off); top +13.7 ps (sign-off on the partition's views); flat +4.3 ps across the levels (the `rp_` inputs of `u_partition6`), all instances and modes | 041 |
+| Hold at every corner | partition +7.6 ps at FF against the rebudgeted 6 ps (sign-off); top +5.3 ps at FF (sign-off on the views); flat +5.1 ps at FF, all instances and modes | 041 |
+| Slew at most 320 ps | no pin over at either level (sign-off `electrical`) | 041 |
+| Routing clean under the kit's rules | partition clean; **top: one M6 spacing marker** between `clktrunk_entry_net` and `clktrunk_root_net`, 57.7 nm corner to corner against 72 nm (sign-off `routing` FAIL) | 041 |
+| Partition start utilization 53% | 52.8% at placement (floorplan check), 55.2% after its ECO round | 041 |
+| Plain channels at most 12 um | 9.948 to 9.996 um (`make check-channels`) | 041 |
+| SLVT at most 28% of cells at each level | partition 0.6%, top 24.3% (`make check-slvt`) | 041 |
+| Partition clock insertion 350 ps and skew 80 ps (aims 320 and 60) | 303.7 ps and 60.9 ps at SS (`make check-levels`); the 60 ps aim is missed by 0.9 ps | 041 |
+| 595 ps insertion and 100 ps skew through the hierarchy | 553.3 ps and 80.7 ps at SS, flat (`make flat-timing`); 373.0 and 59.8 ps at FF | 041 |
+| Top trunk: partition clock pins within 20 ps (aim 10), at most 275 ps | 240.8 to 256.1 ps at SS (spread 15.3 ps, aim missed), 172.8 to 183.1 ps at FF (10.3 ps), flat | 041 |
+| Static IR drop: 1% in the partition, 2% in the top's grid | partition 0.62%; top 1.01% | 041 |
+| Partition outline at most 22,750 um2, top at most 280,200 um2 | 22,748 um2 and 280,160 um2 (sign-off goals) | 041 |
+| Flat timing in both modes for all eight instances after one rebudget | PASS (`RESULT: PASS`), setup +4.3 ps at SS, hold +5.1 ps at FF | 019 (before) and 041 (after) |
 
 The specification estimates the partition at about 25,000 placed cells and the top at about 13,000. The measured
-sizes are 44,305 placed cells for the partition at `CONTEXTS` = 16 (40,157 synthesized) and 27,583 placed cells for the
-top (run 040). The plan gives the measured sizes. `CONTEXTS` is 16, the smallest value the specification allows;
+sizes are 44,300 placed cells for the partition at `CONTEXTS` = 16 (40,157 synthesized) and 27,792 placed cells for the
+top (run 041). The plan gives the measured sizes. `CONTEXTS` is 16, the smallest value the specification allows;
 the partition synthesizes to 40,793 cells at 16, 49,656 at 32 and 70,431 at 64 (run 001), and about 32,000 cells
 do not depend on it.
 
@@ -52,49 +53,47 @@ Verification results:
 
 | Check | Partition | Top |
 |---|---|---|
-| `signoff run --only lock,design,bench,coverage,mutants` (CI) | PASS: lines 99.7%, branches 99.0%, mutants 29 of 30 (96.7%), control mutants 100% | PASS in the full run: lines 98.9%, branches 97.8%, mutants 100%, control mutants 100% (run 040) |
-| Full `signoff run --release` | SIGNOFF PASS, 29 checks passed (run 040) | SIGNOFF FAIL on `electrical` (one pin 33 ps over the slew limit) and `routing` (one M6 spacing marker), 28 checks passed (run 040) |
+| `signoff run --only lock,design,bench,coverage,mutants` (CI) | PASS: lines 99.7%, branches 99.0%, mutants 29 of 30 (96.7%), control mutants 100% | PASS in the full run: lines 98.9%, branches 97.8%, mutants 100%, control mutants 100% (run 041) |
+| Full `signoff run --release` | SIGNOFF PASS, 29 checks passed (run 041) | SIGNOFF FAIL on `routing` (one M6 spacing marker between two trunk nets), 29 checks passed (run 041) |
 | `signoff run --early` (CI) | PARTIAL with nothing failed, at global placement | PARTIAL with nothing failed, on the synthesized top |
 | Murphi models (`make model`) | message and pipeline models pass, five negative copies fail | |
-| Four-state reset simulation (`make reset-x`) | pass (run 040) | pass (run 040) |
-| Scan shift through every chain (`make scan-shift`, `make top-scan-check`) | pass, 8 chains of 844 and 845 flops (run 040) | pass, chains 64 and 65 of 1,694 flops and 66 of 91 (run 040) |
-| Flat timing (`make flat-timing`) | PASS in both modes at SS and FF, all eight instances (run 040) | |
-| Hand-off views (`make handoff handoff-check`) | built on `final`, both resolved SDCs load in plain sta (run 040) | built on `final`, both resolved SDCs load in plain sta; its LEF and Liberty are written but not loaded by any check |
+| Four-state reset simulation (`make reset-x`) | pass (run 041) | pass (run 041) |
+| Scan shift through every chain (`make scan-shift`, `make top-scan-check`) | pass, 8 chains of 844 and 845 flops (run 041) | pass, 3 chains, 3,479 scan flops, the longest 1,694 (run 041) |
+| Flat timing (`make flat-timing`) | PASS in both modes at SS and FF, all eight instances (run 041) | |
+| Hand-off views (`make handoff handoff-check`) | built on `final`, both resolved SDCs load in plain sta (run 041) | built on `final`, both resolved SDCs load in plain sta; its LEF and Liberty are written but not loaded by any check |
 
 ## Release 1.0
 
 Release 1.0 has not been made: no clean-checkout `make signoff` at one commit has given SIGNOFF PASS at both levels,
-so the design is not signed off as a release. Three clean runs have been made (runs 038, 039 and 040).
+so the design is not signed off as a release. Four clean runs have been made (runs 038 to 041).
 
-Run 040 ran `make signoff` from a fresh clone of commit 979b30f with build/ empty, started at 05:06 UTC and ended
-at 09:56 (`runs/040_release_run.rst`). Every stage ran; `make` ended with status 2 on the top's sign-off:
+Run 041 ran `make signoff` from a fresh clone of commit 864a41b with build/ empty, started at 11:04 UTC and ended
+at 16:04 (`runs/041_release_run.rst`). Every stage ran; `make` ended with status 2 on the top's sign-off:
 
 | Item | Result |
 |---|---|
-| Partition, `signoff run --release` | **SIGNOFF PASS**, 29 checks passed: setup +18.1 ps at SS, hold +7.9 ps at FF, IR drop 0.62%, 0 DRC (its post-route stage swapped 5 cells to SLVT: -0.63 to +18.11 ps) |
-| Top, `signoff run --release` | **SIGNOFF FAIL** on `electrical` and `routing`, 28 checks passed (`levels`, `goals`, `record`, `lvs`, `drc`, `slack` among them). `electrical`: `wire19131/A` 353.0 ps at SS against 320 ps, the only pin over; a BUFx2 that the post-route stage put beside its driver, timed without wire until routed, drives about 170 um. `routing`: one M6 spacing marker, `clknet_0_clktap_1_net` beside `clktrunk_root_net` at (417.432, 150.144) um, from the ECO round's reroute of every signal net. Setup +16.4 ps at SS, hold +2.2 ps at FF, IR drop 1.01%, 0 DRC |
-| Flat timing, both modes, SS and FF, eight instances | **PASS**: setup +7.1 ps at SS (`rp2_cpl_ready`), hold +2.2 ps at FF; the budget record ran |
+| Partition, `signoff run --release` | **SIGNOFF PASS**, 29 checks passed: setup +11.6 ps at SS, hold +7.6 ps at FF, IR drop 0.62%, 0 DRC (its post-route stage swapped 5 cells to SLVT: +3.11 to +11.56 ps) |
+| Top, `signoff run --release` | **SIGNOFF FAIL** on `routing` alone, 29 checks passed (`electrical`, `levels`, `goals`, `record`, `lvs`, `drc`, `slack`, `ir` among them). `routing`: one M6 spacing marker, `clktrunk_entry_net` and `clktrunk_root_net` at (444.660, 150.288) um, 57.7 nm corner to corner against the kit's 72 nm beside a 96 nm wire; the ECO round's router rerouted the root net's west end next to the entry net's stub at the root buffer. Setup +13.7 ps at SS, hold +5.3 ps at FF, IR drop 1.01%, 0 DRC |
+| Flat timing, both modes, SS and FF, eight instances | **PASS**: setup +4.3 ps at SS (`rp_` inputs of `u_partition6`), hold +5.1 ps at FF; the budget record ran |
 | Own checks: scan shift of both levels, reset, channels, SLVT, partition clock, utilization, hand-off views | pass |
 
-Stage times of run 040 (stages on one line side by side):
+Stage times of run 041 (stages on one line side by side):
 
 | Step | Stages (threads) and wall times |
 |---|---|
-| 1 | partition to GDS, `base` (8): 61 min; its views: 2 min |
-| 2 | partition extraction 1 min, ECO round `final` (8) 39 min, extraction 1 min, post-route stage 5 min, views 2 min, beside top placement 13 min, tree 2 min, global route 5 min, detailed route (8) 36 min, final report and GDS 4 min |
-| 3 | partition sign-off `--release` (4 jobs) 23 min, scan shift 2 min, reset 0.1 min, beside the top's ECO round (12) 38 min and its post-route stage 29 min |
-| 4 | top sign-off `--release` (8 jobs) 101 min, beside hand-off 7 min, top scan shift 2 min, own checks 2 min, flat timing 25 min, budget record |
+| 1 | partition to GDS, `base` (8): 69 min; its views: 2 min |
+| 2 | partition extraction 2 min, ECO round `final` (8) 48 min, extraction 2 min, post-route stage 5 min, views 3 min, beside top placement 16 min, tree 2 min, global route 5 min, detailed route (8) 42 min, final report and GDS 4 min |
+| 3 | partition sign-off `--release` (4 jobs) 25 min, scan shift 2 min, reset 0.1 min, beside the top's ECO round (12) 41 min and its post-route stage 31 min (one pass) |
+| 4 | top sign-off `--release` (8 jobs) 87 min, beside hand-off 8 min, top scan shift 3 min, own checks 2 min, flat timing 27 min, budget record |
 
-The critical path is the top's, 4 h 50 min: 63 minutes of partition build, 60 of top build, 67 of ECO round and
-post-route stage and 101 of sign-off. Step 1 ran beside a CI run for 17 minutes, and the top's sign-off beside
-two trials of the post-route stage that the kernel stopped for want of memory; runs 038 and 039, with nothing
-of that beside them, took about 4 h 18 to 4 h 24 min.
+The critical path is the top's, 4 h 59 min: 71 minutes of partition build and views, 70 of top build, 72 of ECO round
+and post-route stage and 87 of sign-off. A CI run and two trials of the top's ECOs ran beside step 1 and the top's
+placement, which took 462 s and 169 s more than in run 040.
 
-Since run 040 the top's post-route stage runs a second pass when the flow's final report of its first pass shows a
-violation (`scripts/top_post_route.sh`, `scripts/top_eco_open.py`). On run 040's build, the second pass from its
-`final` layout (run by itself, not inside `make signoff`, at 8 threads, 38 min) repaired `wire19131/A` and two pins under its 20% margin with 3 buffers in 3 nets, routed them with no violation, and the flow's final report of the result shows no violation of any kind, the worst slew pin 38.7 ps under the limit and setup +16.8 ps; sign-off has not been run on that layout. Nothing yet keeps the round's rerouted nets 72 nm from the trunk's wide wires (Open
-items). Run 039 (c65e250 and the stages of 38dbf74 and 935e3b4 on its build) and run 038 (a1becf0) are recorded in
-`runs/039_release_run.rst` and `runs/038_release_run.rst`.
+Run 041 shows both fixes made after run 040 at work: the post-route stage left no pin over the slew limit
+(`electrical` passes), and no tap net came near the trunk (the round gave the tree builder's 22 rule nets 96 nm of
+spacing on M6 and M7). Runs 040 (979b30f), 039 (c65e250 and the stages of 38dbf74 and 935e3b4 on its build) and 038
+(a1becf0) are recorded in `runs/040_release_run.rst`, `runs/039_release_run.rst` and `runs/038_release_run.rst`.
 
 ## RTL freeze
 
@@ -114,15 +113,15 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the benches, line and branch coverage and mutants of both levels under `signoff`, takes the partition
 through global placement and synthesizes the top, runs `signoff run --early` on both, and runs the floorplan,
 scan-shift and four-state reset checks, and the top post-route stage's report reader on stand-in reports
-(`make top-eco-open-check`). On a clean checkout of commit f65bba7 it passed in 18 minutes (1,060 s, niced, beside
-the post-route stage's second pass on run 040's build) on this machine, with an empty HOME.
+(`make top-eco-open-check`). On a clean checkout of commit 864a41b it passed in 19 minutes (1,144 s, niced, beside
+the first step of run 041 and a trial of the top's post-route stage) on this machine, with an empty HOME.
 
 | Command | What it does |
 |---|---|
 | `make partition-final` | Synthesis to GDS of the partition, with a report after each stage and the floorplan check |
 | `make partition-abstract` | The partition's LEF and one Liberty file a corner, each written in a session of its own, with the check arcs timed again with the derates on the clock pin's slew |
 | `make handoff`, `make handoff-check` | The hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty a corner, netlist, SPEF, one resolved SDC a mode), and each SDC loaded in a plain sta session |
-| `make budget-record` | `doc/budget_record.rst` from the flat runs' records (runs 019 and 040) |
+| `make budget-record` | `doc/budget_record.rst` from the flat runs' records (runs 019 and 041) |
 | `make floorplan-picture` | `runs/floorplan.png` from both levels' final databases |
 | `make partition-eco` | The ECO round on the routed partition, in a flow variant of its own (`make signoff` runs `PARTITION_VARIANT=final PARTITION_ECO_FROM=base`), against the project's SDC, with sign-off's extraction of the layout before when given (`PARTITION_ECO_PARASITICS`) |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | The top's stages, each from the database of the stage before, on the views of the partition's variant `TOP_PARTITION_VARIANT` (`make signoff` passes `base`) |
@@ -146,15 +145,20 @@ table, and `doc/protocol_models.rst` the models. The run records are in `runs/`,
 
 ## Open items
 
-- Release 1.0: no clean-checkout `make signoff` at one commit has given SIGNOFF PASS at both levels. Run 040 at
-  979b30f ran every stage: the partition passed, flat timing passed, and the top failed `electrical` (one pin) and
-  `routing` (one spacing marker). The next clean run carries both fixes below.
-- A net that an ECO of the top routes again beside the trunk's 96 nm wires on M6 and M7 could land at 64 nm instead
-  of the kit's 72 nm: `clknet_0_clktap_1_net` beside `clktrunk_root_net` in run 040's post-route stage (sign-off
-  `routing` FAIL), three tap nets in run 032. Run 040's net carries the tree builder's own rule of double spacing
-  (`CTS_NDR_8`), and the router moved it while repairing its neighbours. The ECO round now gives every such net 96 nm
-  of spacing on M6 and M7 as it routes it again, and the post-route stage inherits the rule (design plan, Clock trunk
-  balance).
+- Release 1.0: no clean-checkout `make signoff` at one commit has given SIGNOFF PASS at both levels. Run 041 at
+  864a41b ran every stage: the partition passed, flat timing passed, every own check passed, and the top failed
+  `routing` on one marker between two trunk nets (next item).
+- The trunk's own nets are not protected in the top's ECOs. The detailed router rips up and reroutes nets beside
+  the ones that it routes while it repairs violations, the trunk's kept wires among them, and at the corners of the
+  trunk's 96 nm wires it does not hold the kit's 72 nm: in run 041 the round rerouted the west end of
+  `clktrunk_root_net` 57.7 nm corner to corner from the stub of `clktrunk_entry_net` at the root buffer (sign-off
+  `routing` FAIL), where the base layout had 101 nm. Not fixed. Ways that have not been built or tried: keep the
+  trunk's nets out of the router's reach in the ECOs, or route the trunk's stubs at the root buffer's pins so that
+  no two of them end side by side; triple spacing on the trunk itself overflowed global routing (run 036).
+- A tree-builder rule net that an ECO of the top routes again beside the trunk's 96 nm wires could land at 64 nm
+  instead of the kit's 72 nm (`clknet_0_clktap_1_net` in run 040, three tap nets in run 032). Since 864a41b the
+  ECO round gives those 22 nets 96 nm of spacing on M6 and M7 as it routes them again, and the post-route stage
+  inherits the rules; run 041 had no such marker.
 - The top's post-route stage times its new buffers without wire until they are routed. Its second pass (since run
   040) repairs what the first left, on the first pass's extraction; a pin left over by the second pass would go to
   sign-off unrepaired (the stage reports it).
@@ -162,22 +166,23 @@ table, and `doc/protocol_models.rst` the models. The run records are in `runs/`,
   placement and guides differently (20,749 of 45,202 partition nets), and the partition's round moved 12 ps. The
   post-route stages of both levels take up such spread; how wide it can be is known from these two runs only.
 - The critical path of `make signoff` is about 4 h 18 to 4 h 24 min on this machine (runs 038 and 039; 4 h 50 min
-  in run 040 with other work beside it), under the aim of five hours but with no room for a second round; the top's
-  post-route stage adds about 30 minutes when it needs its second pass.
+  in run 040 and 4 h 59 min in run 041 with other work beside them), under the aim of five hours but with no room
+  for a second round; the top's post-route stage adds about 30 minutes when it needs its second pass.
 - The layouts that `signoff` passed before, the partition's `eco2` (runs 020 and 035) and the top's `eco5` (run
   034), came from a synthesized partition netlist that a clean rebuild no longer gives: the same 6,790 flops and 82
   clock gates, grouped differently (run 037); why was not isolated. Two clean rebuilds (runs 038 and 039) give the same
   netlist byte for byte. Their rounds are no longer in the Makefile,
   and the sign-off configuration now reads the variants `final`.
-- The partition's clock skew is 62.1 ps at SS against the plan's aim of 60 ps (limit 80), after the clock balance
-  step moved 124 register groups later (run 038).
+- The partition's clock skew is 60.9 ps at SS against the plan's aim of 60 ps (limit 80) in run 041 (62.1 ps in run
+  038, after the clock balance step moved 124 register groups later).
 - Flat setup across the levels on `rp_cpl_ready` into the completion FIFO's clock gate is the thinnest path: +0.5 ps
   in run 038, -1.8 ps in run 039 at 38dbf74 (instances 3 and 7, whose clock pins the routed trunk reaches 11 ps
   before the budgets' assumption), +8.5 ps once the partition's stage keeps 20 ps at its ports (935e3b4, on a copy
-  of run 039's build), +7.1 ps in run 040 (`u_partition2`).
+  of run 039's build), +7.1 ps in run 040 (`u_partition2`), +4.3 ps in run 041 (`u_partition6`, through
+  `hold10147/A`).
 - The top's round balances the trunk's node drives before it reroutes every signal net, and the reroute undoes
   part of it (4.1 ps of pin spread at SS before, 10.6 ps in flat timing after, run 039; 8.0 and 13.1 ps in run
-  040, against the 10 ps aim); the post-route stage does not balance again.
+  040, 6.3 and 15.3 ps in run 041, against the 10 ps aim); the post-route stage does not balance again.
 - The trunk's long nets along the spine's middle line are routed as staircases of M5 to M7 jogs where the root,
   half and column nets share one line; the ECO round's balance on the routed extraction corrects the pins' spread
   (19.5 to 7.1 ps at SS, run 038), but the cause is in the tree step's geometry and is not removed.
@@ -191,5 +196,5 @@ table, and `doc/protocol_models.rst` the models. The run records are in `runs/`,
   did not finish.
 - The IOMMU flag policy of the reference model (W only without no-write, X only with execute) is the model's own
   choice, and the walk issue order between contexts is not checked.
-- The integration notes give some figures from earlier layouts (runs 020 to 034), each with its run, where run 038
-  did not measure them again.
+- The integration notes give their figures from run 038's layouts and some from earlier ones (runs 020 to 034),
+  each with its run; they have not been brought to run 041's figures.
