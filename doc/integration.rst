@@ -8,23 +8,29 @@ shared logic: the north row (``u_partition0`` to ``u_partition3``) is placed R0 
 partition alone, from the hand-off views. The ports and messages are specified in the Timmins-IOTLB interface
 document, and the sizes and budgets are derived in the Timmins-IOTLB design plan.
 
-The views and figures here are those of run 038, ``make signoff`` from a clean checkout: the partition's variant
-``final`` signs off under ``signoff run --release``, and the top's ``final`` is its ECO round followed by the
-post-route stage. Flat timing of both levels after the rebudget passes in both modes at SS and FF in every instance (run 038). The top's own sign-off is given
-in run 038 and in the README. A figure that names an earlier run was measured on the earlier layouts (the partition's
-``eco2`` and the top's ``eco5``) and was not measured again on run 038's.
+The views and figures here are those of run 041, ``make signoff`` from a clean checkout of commit 864a41b. The
+partition's variant ``final`` (its ECO round and post-route stage) gives SIGNOFF PASS under
+``signoff run --release``. The top's ``final`` (its ECO round and one pass of its post-route stage) gives SIGNOFF
+FAIL, on ``routing`` alone. Sign-off found one M6 spacing marker between two of the clock trunk's own nets,
+``clktrunk_entry_net`` and ``clktrunk_root_net``, at the root buffer ``clktrunk_root`` (444.660, 150.288 um). The
+two wires stand 57.7 nm apart corner to corner, where the kit requires 72 nm. All 29 other checks that apply to the
+top pass, timing, slew, IR drop, DRC and LVS among them. The top is therefore not signed off, and its GDS in the
+hand-off views still carries that marker. Flat timing of both levels after the rebudget passes in both modes at SS
+and FF in all eight instances, and every check of the project's own passes (run 041). A figure that names an earlier
+run was measured on an earlier layout and was not measured again on run 041's.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view into ``build/handoff/iotlb_partition/`` and ``build/handoff/timmins_iotlb/``
-from the signed-off databases of the flow variants given by ``PARTITION_VARIANT`` and ``TOP_VARIANT``
-(``make signoff`` passes ``final`` for both, the layouts of run 038). It checks every input of both levels
-before it clears either folder, and it stops with a message that names the file when a database, its SPEF, GDS or
-netlist is missing or empty, when the partition's LEF or Liberty is older than the partition's final database, or
-when the partition's LEF is not the one that the top's last stage read (the top's flow records the views of every
-stage). A partition Liberty file that differs from the one the top read is noted, because the top's own Liberty
-is then written with the newer one.
+``make handoff`` writes every view into ``build/handoff/iotlb_partition/`` and ``build/handoff/timmins_iotlb/`` from
+the final databases of the flow variants given by ``PARTITION_VARIANT`` and ``TOP_VARIANT``. ``make signoff`` passes
+``final`` for both and builds the views beside the top's sign-off, so the views of run 041 hold the layouts
+described above, the top's with its spacing marker. It checks every input of both levels before it clears either
+folder, and it stops with a message that names the file when a database, its SPEF, GDS or netlist is missing or
+empty, when the partition's LEF or Liberty is older than the partition's final database, or when the partition's LEF
+is not the one that the top's last stage read (the top's flow records the views of every stage). A partition Liberty
+file that differs from the one the top read is noted, because the top's own Liberty is then written with the newer
+one.
 ``make partition-handoff`` and ``make top-handoff`` write one level each.
 
 .. list-table::
@@ -36,7 +42,8 @@ is then written with the newer one.
      - Written by
    * - Partition layout and netlist
      - ``iotlb_partition.gds``, ``iotlb_partition.v``, ``iotlb_partition.spef``
-     - the partition's flow (``make partition-final``, ``make partition-eco``), copied by ``make partition-handoff``
+     - the partition's flow, ECO round and post-route stage (``make partition-final``, ``make partition-eco``,
+       ``make partition-eco-final``), copied by ``make partition-handoff``
    * - Partition abstract
      - ``iotlb_partition.lef``, ``iotlb_partition_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - ``make partition-abstract``, copied by ``make partition-handoff``
@@ -45,7 +52,8 @@ is then written with the newer one.
      - ``make partition-handoff``
    * - Top layout and netlist
      - ``timmins_iotlb.gds``, ``timmins_iotlb.v``, ``timmins_iotlb.spef``
-     - the top's flow (``make top-final``, ``make top-eco``), copied by ``make top-handoff``
+     - the top's flow, ECO round and post-route stage (``make top-final``, ``make top-eco``,
+       ``make top-eco-final``), copied by ``make top-handoff``
    * - Top abstract
      - ``timmins_iotlb.lef``, ``timmins_iotlb_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - ``make top-handoff``
@@ -54,20 +62,22 @@ is then written with the newer one.
      - ``make top-handoff``
    * - Budget record
      - the Timmins-IOTLB budget record
-     - ``make budget-record``, from the budget records of flat timing runs 019 and 040
+     - ``make budget-record``, from the budget records of flat timing runs 019 and 041
 
-Each SDC is the level's single constraint set for one mode, resolved: it is read on the final database with its
-SPEF and written out again, so the port delays carry their reference registers and the file needs none of the
-project's Tcl and no script of the sign-off tool. Load it with the level's netlist and SPEF in a plain ``sta``
-session. ``make handoff-check`` does exactly that for all four files with the kit's slow Liberty and fails on
-any message of ``sta``, and ``make handoff-check-bad`` shows it failing on four damaged copies.
+Each SDC is the level's single constraint set for one mode, resolved: it is read on the final database with its SPEF
+and written out again, so the port delays carry their reference registers and the file needs none of the project's
+Tcl and no script of the sign-off tool. Load it with the level's netlist and SPEF in a plain ``sta`` session.
+``make handoff-check`` does that for all four files with the kit's slow Liberty (and the partition's slow view for
+the top), and it fails on any message of ``sta`` outside its list of understood ones. ``make handoff-check-bad``
+shows it failing on four damaged copies. In run 041 all four files loaded, and the functional SDCs read a worst
+setup slack of +11.6 ps in the partition and +12.5 ps in the top.
 
 The port budgets count from the mean clock arrival at the level's registers. The constraint set picks the
 register nearest that mean, so the SDC was resolved with the slow, typical and fast corners loaded, and the
-register that it names is the one nearest the mean at every corner: ``u_lookup/l2_rid[12]`` in the partition,
-and ``u_arbiter/gen_port[4].u_walk_req_stage/out_data[75]`` for ``clk`` and ``u_apb_slave/cross_wdata[8]`` for
-``pclk`` in the top (run 038). Sign-off resolves the same constraints one corner at a time,
-so at a given corner it may count from another register near that corner's mean.
+register that it names is the one nearest the mean at every corner. In run 041 these are
+``u_lookup/valid_bits[168][0]`` in the partition, and ``u_router/gen_side[1].u_walk_rsp_stage/out_data[43]`` for
+``clk`` and ``u_apb_slave/cross_addr[9]`` for ``pclk`` in the top. Sign-off resolves the same constraints one
+corner at a time, so at a given corner it may count from another register near that corner's mean.
 
 The Liberty views are written one corner a session, because with several corners loaded the fast view takes the
 slow delays. They are written from the constraints without ``set_driving_cell``, because the timing model
@@ -86,8 +96,8 @@ and the top routes over it on M7.
 
 Place the north row R0 and the south row MX, each with ``place_macro``, which moves the block onto the routing
 tracks so that a mirrored copy keeps its pins on tracks too. Cut the top's standard-cell rows 0.54 um to either
-side of each partition and 0.27 um above and below it, so that no cell sits against its edge. The top of run 038
-places them as follows, with plain channels of 9.948 to 9.996 um between them (``make check-levels``):
+side of each partition and 0.27 um above and below it, so that no cell sits against its edge. The top of run 041
+places them as follows, with plain channels of 9.948 to 9.996 um between them (``make check-levels``).
 
 .. list-table:: Partition placements in the top (um)
    :header-rows: 1
@@ -140,21 +150,26 @@ outline, so route nothing of your own over the block.
 Clocks
 ------
 
-The partition's budgets count from the mean arrival at its registers, 273.6 ps after its ``clk`` pin at SS,
-204.2 ps at TT and 164.7 ps at FF, with every port register within 16.7 ps of the mean (sign-off, run 038), and
-62.1 ps of skew at SS over registers and macro clock pins (``make check-levels``, run 038). The top's budgets count from the mean arrival at the top's own registers. Flat timing of the final layouts puts
-that mean at 520.1 ps after the top's ``clk`` pin at SS and 349.0 ps at FF, and the mean of all registers at 520.8
-and 346.4 ps (run 038): the top's register trees are built to track the partitions' registers at both corners
-(design plan, Top register clock across corners). ``pclk`` reaches its 91 registers 78.9 to 84.5 ps after its pin at SS,
-81.1 ps on average (late arrival with the 5% derate; the top's clock report, ``flow/scripts/top_clock_report.tcl``,
-on run 038's post-route layout).
+The partition's budgets count from the mean clock arrival at its registers. In run 041 that mean is 273.5 ps after
+its ``clk`` pin at SS, 204.1 ps at TT and 164.6 ps at FF, and every port register lies within 15.3 ps of it
+(sign-off). The project's clock check (``make check-levels``) measures 303.7 ps of insertion and 60.9 ps of skew at
+SS over the registers and macro clock pins (run 041).
+
+The top's budgets count from the mean arrival at the top's own registers. Flat timing of run 041 puts that mean
+510.7 ps after the top's ``clk`` pin at SS and 340.1 ps at FF, and the mean of all registers at 513.1 and 338.9 ps.
+The top's register trees are built to track the partitions' registers at both corners (design plan, Top register
+clock across corners). ``pclk`` reaches its 91 registers 76.9 ps after its pin at SS on average (sign-off's mean,
+run 041). The spread over those registers was last measured on run 038's post-route layout, 78.9 to 84.5 ps at SS
+with the 5% late derate, by the top's clock report (``flow/scripts/top_clock_report.tcl``).
 
 The partition's budgets therefore assume that its ``clk`` pin is reached as long after the top's ``clk`` pin as
-the top's registers are, less the partition's own insertion. At SS on run 038's layouts that is 520.1 less 273.6,
-or 246.5 ps, and the design plan allows the eight pins a window of 20 ps from there, within the top's 275 ps. A pin
-reached later costs that instance's inputs about as much hold margin, and one reached earlier as much setup margin.
-On the final layouts the eight pins are reached 252.5 to 261.2 ps after the top's ``clk`` pin at SS, and the ``rp_``
-inputs keep 0.5 ps or more of setup at SS in flat timing (run 038).
+the top's registers are, less the partition's own insertion. At SS in run 041 that is 510.7 less 273.5 ps, or
+237.2 ps. With the specification's 20 ps of spread between the eight pins, within the top's 275 ps, the window runs
+from 237.2 to 257.2 ps at SS. A pin reached later costs that instance's inputs about as much hold margin, and one
+reached earlier as much setup margin. In run 041 the eight pins are reached 240.8 to 256.1 ps after the top's
+``clk`` pin at SS, inside that window, although their spread of 15.3 ps is above the specification's aim of
+10 ps. The ``rp_`` inputs keep 4.3 ps or more of setup at SS in flat timing, the least in ``u_partition6``, whose
+pin is reached first.
 
 .. list-table:: Clock arrival (ps)
    :header-rows: 1
@@ -164,23 +179,23 @@ inputs keep 0.5 ps or more of setup at SS in flat timing (run 038).
      - FF
      - Run
    * - Partition ``clk`` pins after the top's ``clk`` pin
-     - 252.5 to 261.2 (spread 8.7)
-     - 183.0 to 189.4 (spread 6.4)
-     - 038
+     - 240.8 to 256.1 (spread 15.3)
+     - 172.8 to 183.1 (spread 10.3)
+     - 041
    * - Insertion through the hierarchy, late
-     - 558.1 (limit 595)
-     - 379.9
-     - 038
+     - 553.3 (limit 595)
+     - 373.0
+     - 041
    * - Skew through the hierarchy
-     - 73.7 (limit 100)
-     - 56.5
-     - 038
+     - 80.7 (limit 100)
+     - 59.8
+     - 041
 
 The partition's views assume a clock slew at the ``clk`` pin: their clock-to-output arcs are written at 48 ps (SS),
 43 ps (TT) and 41 ps (FF), and their setup and hold checks are tables on the pin's slew from 10 to 85 ps, timed with
-the partition's derates. The trunk gives the pins 34 to 54 ps (run 025). The top's timing on the views counts the root-port
-inputs' budgets from the top's own registers; these sit within 0.7 ps (SS) and 2.6 ps (FF) of the mean of all
-registers (run 038), where with LVT register trees they were 12.4 ps early at FF and the views read those inputs'
+the partition's derates. The trunk gave the pins 34 to 54 ps (run 025). The top's timing on the views counts the
+root-port inputs' budgets from the top's own registers. These sit within 2.4 ps (SS) and 1.2 ps (FF) of the mean of
+all registers (run 041). With LVT register trees they were 12.4 ps early at FF, and the views read those inputs'
 hold about 12 ps worse than flat timing (runs 029 and 030).
 
 Resets
@@ -189,8 +204,9 @@ Resets
 ``rst_n`` (``clk`` domain) and ``presetn`` (``pclk`` domain) are active low and asynchronous at the top's pins,
 each with a two-stage synchronizer. Hold ``rst_n`` low for at least 48 ``clk`` cycles and ``presetn`` for at
 least 4 ``pclk`` cycles, the minimum lengths that the design plan derives in its section on clocks, resets and
-test. Reset the root ports and the IOMMU's interface logic with ``rst_n``, because they must drop their
-outstanding transactions with it. In the top's constraints each reset only names its clock (an input delay of 0),
+test. The four-state reset simulation of run 041 holds the resets for these lengths and passes at both levels.
+Reset the root ports and the IOMMU's interface logic with ``rst_n``, because they must drop their outstanding
+transactions with it. In the top's constraints each reset only names its clock (an input delay of 0),
 and its path to the first synchronizer stage is bounded at 1,111 ps without clock latency and has no hold check.
 
 Inside the top, the synchronized ``clk`` reset reaches every partition's ``rst_n`` pin as a timed spine signal,
@@ -201,12 +217,14 @@ Power
 
 The partition's supply pins are its M6 straps, VDD and VSS, each given twice in the LEF: whole, so that the top's
 grid builder lands full via arrays on it, and as abutting pieces cut midway between the partition's M5 straps, each
-centred on the M5 crossing where the partition takes its current. OpenROAD's grid solver joins a block's current to
-the middle of each pin rectangle, so with whole straps alone all of a partition's current entered the top's grid on
-one line down its middle and read 4.86% (runs 018 and 021). Join the pins with straps on M7 over each partition, as
+centred on the M5 crossing where the partition takes its current. In run 041's LEF each net has 20 straps, each cut
+into 112 pieces. OpenROAD's grid solver joins a block's current to the middle of each pin rectangle, so with whole
+straps alone all of a partition's current entered the top's grid on one line down its middle and read 4.86% (runs
+018 and 021). Join the pins with straps on M7 over each partition, as
 the top does, because M6 and M8 both run horizontally and the mirrored row puts the pins at other heights.
 
-The static IR-drop limit of 3% per rail is shared: 1% inside the partition and 2% in the top's grid.
+The static IR-drop limit of 3% per rail is split between the levels, 1% inside the partition and 2% in the top's
+grid.
 
 .. list-table:: Static IR drop and power
    :header-rows: 1
@@ -220,16 +238,16 @@ The static IR-drop limit of 3% per rail is shared: 1% inside the partition and 2
      - 0.62% / 0.57%
      - 1%
      - 71.2 mW
-     - 038
+     - 041
    * - ``timmins_iotlb`` with its partitions
-     - 1.07% / 0.87%
+     - 1.01% / 0.94%
      - 2%
-     - 580.9 mW
-     - 038 (post-route layout)
+     - 580.5 mW
+     - 041
 
 The top's grid is fed from bump sites on M9 on a square grid of 50 um for each rail, the VSS grid offset by half
-a pitch both ways from the VDD grid: 114 VDD bumps with 630 feed points and 90 VSS bumps with 495 (run 038, as in run 022). Each
-bump feeds the M9 straps of its net that lie under its 16 um pad at three points each.
+a pitch both ways from the VDD grid. Run 041's grid has 114 VDD bumps with 630 feed points and 90 VSS bumps with
+495, as in run 022. Each bump feeds the M9 straps of its net that lie under its 16 um pad at three points each.
 ``flow/scripts/top_bumps.tcl`` writes the feed points from the top's grid, and sign-off reads them from
 ``signoff/timmins_iotlb.bumps.toml``. Your package must supply the block at these sites, or the 2% share must be
 checked again.
@@ -273,9 +291,10 @@ registers. The partition's after the one rebudget are:
 
 Every input is driven by a BUFx4 and every output loads 1.5 fF. The rebudget moved the ``rp_`` input hold budget
 from 16 to 6 ps, so the partition pads its header bits itself. The Timmins-IOTLB budget record gives each group's
-worst flat slack in every instance before and after it. After it (run 038), flat timing meets every group in both
-modes: setup at SS by 0.5 ps at worst, on ``rp_cpl_ready`` into the completion FIFO's clock gate of ``u_partition4``
-(0.6 ps in ``u_partition2``), and hold at FF by 4.9 ps or more inside the partitions.
+worst flat slack in every instance before and after it. After it (run 041), flat timing meets every group in both
+modes. Setup at SS holds by 4.3 ps at worst, on ``rp6_cpl_ready`` into the completion FIFO's clock gate of
+``u_partition6`` (8.9 ps in ``u_partition2``), and hold at FF by 5.1 ps or more inside the partitions (the ``rp_``
+inputs of ``u_partition5``).
 
 The top's own budgets, against which you drive and load its pins:
 
@@ -321,16 +340,16 @@ flops and the clock-gate test enables directly, with no register at the pin. Shi
      - Run
    * - Chain 0 of each partition
      - 844
-     - 038 (``make scan-shift``)
+     - 041 (``make scan-shift``)
    * - Chains 1 to 7 of each partition
      - 845
-     - 038
+     - 041
    * - 64 and 65 (top, ``clk``)
      - 1,694 each
-     - 038 (``make top-scan-check``)
+     - 041 (``make top-scan-check``)
    * - 66 (top, ``pclk``)
      - 91
-     - 038
+     - 041
 
 ASAP7's scan flops have only an inverted output, so a chain of odd length inverts its data: chains 1 to 7 of each
 partition and chain 66 do.
