@@ -196,5 +196,5 @@ table, and `doc/protocol_models.rst` the models. The run records are in `runs/`,
   did not finish.
 - The IOMMU flag policy of the reference model (W only without no-write, X only with execute) is the model's own
   choice, and the walk issue order between contexts is not checked.
-- The integration notes give run 041's figures, except the spread of ``pclk`` arrival (run 038) and the trunk's
+- The integration notes give run 041's figures, except the spread of `pclk` arrival (run 038) and the trunk's
   slew at the partition clock pins (run 025), which no run 041 report gives, each with its run.
