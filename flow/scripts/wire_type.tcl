@@ -1,13 +1,4 @@
-# Rewrite the wire type (ROUTED or FIXED) of nets' routed wires
-# The detailed router keeps a net whose wire is FIXED as it is and routes the other nets around it; a ROUTED wire it
-# may rip up and lay again while it repairs a neighbour. The wire type is written in each path of the wire's
-# encoding, so the wire is decoded and encoded again with the new type. The decoder of this command language gives
-# neither a point's extension nor a patch's rectangle, so those values are read from the DEF that the database
-# writes, in the order in which the wire holds them, and each point's coordinates are matched on the way. The DEF
-# written after the rewrite must then give each net's wiring unchanged but for the type.
-#
-# Only wires made of paths, rules, points, vias, patches and pins are handled; a wire with a junction, short or
-# virtual path is left as it is and named in the return value's second list.
+# Wire type rewrite
 
 # Each net's wiring text in a DEF: the statement from its routing keyword to the end, one dict entry per net
 proc wire_type_def_text {def_file names {need_wiring 1}} {
@@ -107,8 +98,12 @@ proc wire_type_def_values {name text} {
   return [list $points $rects]
 }
 
-# Encode each net's wire again with every path of the given type. Returns two lists: the nets rewritten and the
-# nets left as they were. Each DEF is written to work_dir.
+# Encode each net's wire again with every path of the given type
+# The type is held in each path of the encoding. The decoder of this command language gives neither a point's
+# extension nor a patch's rectangle, so those values are read from a DEF written from the database, in the order in
+# which the wire holds them, with each point's coordinates matched. The DEF written afterwards must give the wiring
+# unchanged but for the type. A wire with a junction, short or virtual path is left as it is. Returns the nets
+# rewritten and the nets left.
 proc wire_type_set_nets {nets type work_dir} {
   set names {}
   foreach net $nets {
