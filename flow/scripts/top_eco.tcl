@@ -481,12 +481,11 @@ utl::info FLW 1136 "Tree builder's rule nets routed again at triple spacing on M
 
 # Hold the clock trunk's wires through the router
 # The trunk's wires are kept so that the trunk keeps the delays that it was balanced on, but while it repairs a
-# neighbour the detailed router may rip up a ROUTED wire and lay it again, and it does not keep the kit's 72 nm from
-# a wide wire at a corner. Run 041's round laid the root net's west end again beside the entry net's stub at the
-# root buffer, 57.7 nm apart corner to corner, and sign-off's routing check failed on it; in the base layout the
-# two were 101 nm apart. So each trunk net whose wire is kept has its wire made FIXED before the router, which then
-# treats it as fixed and routes the other nets around it, and ROUTED again after it (wire_type.tcl).
-source [file join [file dirname [file normalize [info script]]] wire_type.tcl]
+# neighbour the detailed router may rip up a kept wire and lay it again, and it does not keep the kit's 72 nm from a
+# wide wire at a corner. Run 041's round laid the root net's west end again 57.7 nm corner to corner from the entry
+# net's stub at the root buffer (101 nm in the base layout), and sign-off's routing check failed on it. A wire made
+# FIXED was rerouted the same way (run 042), so the kept trunk nets are made special for the router (net_hold.tcl).
+source [file join [file dirname [file normalize [info script]]] net_hold.tcl]
 set trunk_nets {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
@@ -494,37 +493,29 @@ foreach net [$block getNets] {
     lappend trunk_nets $net
   }
 }
-lassign [wire_type_set_nets $trunk_nets FIXED $::env(RESULTS_DIR)] trunk_fixed trunk_left
-set trunk_fixed_names [lmap net $trunk_fixed {$net getName}]
-utl::info FLW 1171 "Trunk nets held FIXED through the router: [llength $trunk_fixed] ([join $trunk_fixed_names {, }])"
-if {$trunk_left ne {}} {
-  utl::warn FLW 1172 "Trunk nets left ROUTED, their wires not being of paths, points, vias and patches alone:\
-    [join [lmap net $trunk_left {$net getName}] {, }]"
-}
-set trunk_before [wire_type_untyped_texts $trunk_fixed $::env(RESULTS_DIR)]
+set trunk_names [lmap net $trunk_nets {$net getName}]
+set trunk_before [net_hold_texts $trunk_nets $::env(RESULTS_DIR)]
+net_hold_begin $trunk_nets $trunk_before
+utl::info FLW 1171 "Trunk nets held through the router: [llength $trunk_nets] ([join $trunk_names {, }])"
 
 # Route the changed nets
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -or_seed $::env(OR_SEED) -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
-if {![design_is_routed]} {
-  utl::error FLW 1115 "The ECO left unrouted nets"
-}
 
-# The held trunk nets, unchanged by the router, are made ROUTED again
-set trunk_after [wire_type_untyped_texts $trunk_fixed $::env(RESULTS_DIR)]
-set trunk_changed [lmap name $trunk_fixed_names {
+# Release the trunk nets and check that their wires are unchanged
+net_hold_end $trunk_nets
+set trunk_after [net_hold_texts $trunk_nets $::env(RESULTS_DIR)]
+set trunk_changed [lmap name $trunk_names {
   expr {[dict get $trunk_after $name] eq [dict get $trunk_before $name] ? [continue] : $name}
 }]
 if {$trunk_changed ne {}} {
-  utl::warn FLW 1173 "Trunk nets changed by the router although held FIXED: [join $trunk_changed {, }]"
+  utl::warn FLW 1172 "Trunk nets changed through the router although held: [join $trunk_changed {, }]"
 }
-lassign [wire_type_set_nets $trunk_fixed ROUTED $::env(RESULTS_DIR)] trunk_restored trunk_unrestored
-if {$trunk_unrestored ne {}} {
-  utl::error FLW 1174 "Trunk nets not made ROUTED again: [join [lmap net $trunk_unrestored {$net getName}] {, }]"
+utl::info FLW 1173 "Trunk nets unchanged through the router: [llength $trunk_names]"
+if {![design_is_routed]} {
+  utl::error FLW 1115 "The ECO left unrouted nets"
 }
-utl::info FLW 1175 "Trunk nets unchanged by the router and ROUTED again: [expr {[llength $trunk_restored] -\
-  [llength $trunk_changed]}] of [llength $trunk_restored]"
 
 # Fill
 filler_placement $::env(FILL_CELLS)
