@@ -499,7 +499,12 @@ net_hold_begin $trunk_nets $trunk_before
 utl::info FLW 1171 "Trunk nets held through the router: [llength $trunk_nets] ([join $trunk_names {, }])"
 
 # Route the changed nets
+# The global router still writes guides for the held nets, and the detailed router stops on a special net's guides
+# that reach none of its pins (DRT-0218 on clk), so they are removed.
 global_route -end_incremental
+foreach net $trunk_nets {
+  $net clearGuides
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -or_seed $::env(OR_SEED) -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 
@@ -512,7 +517,8 @@ set trunk_changed [lmap name $trunk_names {
 if {$trunk_changed ne {}} {
   utl::warn FLW 1172 "Trunk nets changed through the router although held: [join $trunk_changed {, }]"
 }
-utl::info FLW 1173 "Trunk nets unchanged through the router: [llength $trunk_names]"
+utl::info FLW 1173 "Trunk nets unchanged through the router:\
+  [expr {[llength $trunk_names] - [llength $trunk_changed]}] of [llength $trunk_names]"
 if {![design_is_routed]} {
   utl::error FLW 1115 "The ECO left unrouted nets"
 }
