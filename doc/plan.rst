@@ -330,11 +330,18 @@ carry the wider rule into the post-route stage, whose router keeps it when it re
 such a net as two M6 or M7 tracks under either rule, so the wider rule takes no capacity there. The trunk keeps its
 rule and its wires.
 
-The trunk's own wires are not safe from the ECOs either. The round keeps them, but the detailed router rips up
-and reroutes nets beside those that it routes while it repairs violations, and at the corners of 96 nm wires it
-does not hold the kit's 72 nm. In run 041 the round rerouted the west end of ``clktrunk_root_net`` so that it ends
-57.7 nm corner to corner from the M6 stub of ``clktrunk_entry_net`` at the root buffer's input pin (101 nm in the
-base layout), and sign-off's routing check failed on it. No step of the flow prevents that yet.
+The trunk's own wires need the same care. The round keeps them, but the detailed router rips up and reroutes
+nets beside those that it routes while it repairs violations, and at the corners of 96 nm wires it does not hold
+the kit's 72 nm. In run 041 the round rerouted the west end of ``clktrunk_root_net`` so that it ends 57.7 nm corner
+to corner from the M6 stub of ``clktrunk_entry_net`` at the root buffer's input pin (101 nm in the base layout),
+and sign-off's routing check failed on it. Marking the kept trunk wires FIXED did not stop this: in a trial of the
+round on run 041's base the router rerouted the root net exactly as in run 041, because it rips up every net near
+a violation whatever its wire type (run 042). So both top ECOs now hold each trunk net whose wire they keep as a
+special net while the detailed router runs (``flow/scripts/net_hold.tcl``). The net gets special wires of exactly
+its own shapes, which the router treats as fixed and routes around, and it reads none of the net's regular wire.
+The global router's guides of the held nets are removed, because the router stops on a special net's guides that
+reach none of its pins (DRT-0218 on ``clk``). Afterwards the special wires are removed, and the DEF of every held
+net must be unchanged.
 
 Since the estimate that the tree step balances on does not see how the router lays the trunk, the trunk's nodes are
 balanced in the ECO round, on the routed layout's extraction (``TOP_ECO_TRUNK_BALANCE``): the round times the eight

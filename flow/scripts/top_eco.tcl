@@ -484,7 +484,7 @@ utl::info FLW 1136 "Tree builder's rule nets routed again at triple spacing on M
 # neighbour the detailed router may rip up a kept wire and lay it again, and it does not keep the kit's 72 nm from a
 # wide wire at a corner. Run 041's round laid the root net's west end again 57.7 nm corner to corner from the entry
 # net's stub at the root buffer (101 nm in the base layout), and sign-off's routing check failed on it. A wire made
-# FIXED was rerouted the same way (run 042), so the kept trunk nets are made special for the router (net_hold.tcl).
+# FIXED was rerouted the same way (run 042), so the kept trunk nets are held as special nets (net_hold.tcl).
 source [file join [file dirname [file normalize [info script]]] net_hold.tcl]
 set trunk_nets {}
 foreach net [$block getNets] {
@@ -495,21 +495,22 @@ foreach net [$block getNets] {
 }
 set trunk_names [lmap net $trunk_nets {$net getName}]
 set trunk_before [net_hold_texts $trunk_nets $::env(RESULTS_DIR)]
-net_hold_begin $trunk_nets $trunk_before
-utl::info FLW 1171 "Trunk nets held through the router: [llength $trunk_nets] ([join $trunk_names {, }])"
+lassign [net_hold_begin $trunk_nets $trunk_before] trunk_held trunk_captured
+utl::info FLW 1171 "Trunk nets held through the router: [llength $trunk_held] of [llength $trunk_nets]\
+  ([join [lmap net $trunk_held {$net getName}] {, }])"
 
 # Route the changed nets
 # The global router still writes guides for the held nets, and the detailed router stops on a special net's guides
 # that reach none of its pins (DRT-0218 on clk), so they are removed.
 global_route -end_incremental
-foreach net $trunk_nets {
+foreach net $trunk_held {
   $net clearGuides
 }
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -or_seed $::env(OR_SEED) -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 
 # Release the trunk nets and check that their wires are unchanged
-net_hold_end $trunk_nets
+net_hold_end $trunk_held $trunk_captured
 set trunk_after [net_hold_texts $trunk_nets $::env(RESULTS_DIR)]
 set trunk_changed [lmap name $trunk_names {
   expr {[dict get $trunk_after $name] eq [dict get $trunk_before $name] ? [continue] : $name}
