@@ -152,7 +152,7 @@ top-eco-round:
 # that sign-off uses) shows any violation or negative setup slack (scripts/top_eco_open.py), a second pass into
 # final from post's extraction; otherwise post becomes final as it is (scripts/top_post_route.sh).
 TOP_POST_ROUTE = TOP_PARTITION_VARIANT=final TOP_ECO_HOLD_MARGIN=1.5 TOP_ECO_SLEW_MARGIN=20 TOP_ECO_REROUTE_ALL=0 \
-  TOP_ECO_TRUNK_BALANCE=0
+  TOP_ECO_TRUNK_BALANCE=0 TOP_ECO_TRUNK_HOLD=0
 top-eco-final:
 	scripts/top_post_route.sh build/timmins_iotlb eco post final $(TOP_POST_ROUTE)
 

@@ -340,8 +340,9 @@ a violation whatever its wire type (run 042). So both top ECOs now hold each tru
 special net while the detailed router runs (``flow/scripts/net_hold.tcl``). The net gets special wires of exactly
 its own shapes, which the router treats as fixed and routes around, and it reads none of the net's regular wire.
 The global router's guides of the held nets are removed, because the router stops on a special net's guides that
-reach none of its pins (DRT-0218 on ``clk``). Afterwards the special wires are removed, and the DEF of every held
-net must be unchanged.
+reach none of its pins (DRT-0218 on ``clk``). The router does not give a special net its regular wire back, so the
+wire is captured before and written again afterwards, when the special wires are removed, and the DEF of every held
+net must then be unchanged.
 
 Since the estimate that the tree step balances on does not see how the router lays the trunk, the trunk's nodes are
 balanced in the ECO round, on the routed layout's extraction (``TOP_ECO_TRUNK_BALANCE``): the round times the eight

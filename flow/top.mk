@@ -176,6 +176,8 @@ TOP_ECO_FLAVOR_SWAPS ?=
 TOP_ECO_REROUTE_NETS ?=
 # Balance the trunk's node drives on the extraction before the repair (1), see top_eco.tcl
 TOP_ECO_TRUNK_BALANCE ?= 0
+# Hold the trunk's kept wires through the detailed router (1), see top_eco.tcl
+TOP_ECO_TRUNK_HOLD    ?= 1
 TOP_ECO_TRUNK_MAX_PS  ?= 270
 
 TOP_RUN = $(TOP_ORFS) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
@@ -199,7 +201,7 @@ top-eco:
 	  TOP_ECO_SWAPS='$(TOP_ECO_SWAPS)' TOP_ECO_REMOVE='$(TOP_ECO_REMOVE)' \
 	  TOP_ECO_CLOCK_FLAVOR='$(TOP_ECO_CLOCK_FLAVOR)' TOP_ECO_FLAVOR_SWAPS='$(TOP_ECO_FLAVOR_SWAPS)' \
 	  TOP_ECO_REROUTE_NETS='$(TOP_ECO_REROUTE_NETS)' TOP_ECO_TRUNK_BALANCE=$(TOP_ECO_TRUNK_BALANCE) \
-	  TOP_ECO_TRUNK_MAX_PS=$(TOP_ECO_TRUNK_MAX_PS)
+	  TOP_ECO_TRUNK_MAX_PS=$(TOP_ECO_TRUNK_MAX_PS) TOP_ECO_TRUNK_HOLD=$(TOP_ECO_TRUNK_HOLD)
 	if [ "$(TOP_ECO_JUDGE_ONLY)" != 1 ]; then \
 	  $(TOP_ORFS) do-6_report do-gds && cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc; \
 	fi

@@ -495,7 +495,14 @@ foreach net [$block getNets] {
 }
 set trunk_names [lmap net $trunk_nets {$net getName}]
 set trunk_before [net_hold_texts $trunk_nets $::env(RESULTS_DIR)]
-lassign [net_hold_begin $trunk_nets $trunk_before] trunk_held trunk_captured
+# The post-route stage routes only the changed nets, and the router takes the access points of the other pins from
+# the round. There the held trunk's special wires left a scan-enable pin in the arbiter without any (DRT-1231, run
+# 042), so that stage holds nothing (TOP_ECO_TRUNK_HOLD = 0) and only reports a trunk net that the router changed.
+set trunk_held {}
+set trunk_captured {}
+if {$::env(TOP_ECO_TRUNK_HOLD)} {
+  lassign [net_hold_begin $trunk_nets $trunk_before] trunk_held trunk_captured
+}
 utl::info FLW 1171 "Trunk nets held through the router: [llength $trunk_held] of [llength $trunk_nets]\
   ([join [lmap net $trunk_held {$net getName}] {, }])"
 
@@ -516,7 +523,7 @@ set trunk_changed [lmap name $trunk_names {
   expr {[dict get $trunk_after $name] eq [dict get $trunk_before $name] ? [continue] : $name}
 }]
 if {$trunk_changed ne {}} {
-  utl::warn FLW 1172 "Trunk nets changed through the router although held: [join $trunk_changed {, }]"
+  utl::warn FLW 1172 "Trunk nets changed through the router: [join $trunk_changed {, }]"
 }
 utl::info FLW 1173 "Trunk nets unchanged through the router:\
   [expr {[llength $trunk_names] - [llength $trunk_changed]}] of [llength $trunk_names]"
