@@ -143,7 +143,10 @@ top-eco-round:
 	$(MAKE) --no-print-directory -j1 top-eco TOP_VARIANT=eco TOP_ECO_FROM=base TOP_PARTITION_VARIANT=final \
 	  TOP_ECO_HOLD_MARGIN=1.5 TOP_ECO_SLEW_MARGIN=35 TOP_ECO_REROUTE_ALL=1 TOP_ECO_TRUNK_BALANCE=1
 
-# the last violations, repaired on the routed round's own extraction, with only the changed nets routed again
+# the last violations, repaired on the routed round's own extraction
+# Every signal net is routed again here too: after a round that held the trunk, routing only the changed nets
+# stopped on a scan-enable pin in the arbiter without an access point (DRT-1231, run 042), as run 022's second
+# round had.
 # The round's repair buffers are timed without wire until they are routed, and with a 35% margin four of their nets
 # still came out over the slew limit at SS, by up to 37.8 ps (run 038). Here every net has its extracted wire, so
 # the repair sees those pins as they are. The stage's own new buffers are again timed without wire until routed:
@@ -151,8 +154,8 @@ top-eco-round:
 # runs a first pass into the variant post, and when the flow's final report of that pass (extracted with the rules
 # that sign-off uses) shows any violation or negative setup slack (scripts/top_eco_open.py), a second pass into
 # final from post's extraction; otherwise post becomes final as it is (scripts/top_post_route.sh).
-TOP_POST_ROUTE = TOP_PARTITION_VARIANT=final TOP_ECO_HOLD_MARGIN=1.5 TOP_ECO_SLEW_MARGIN=20 TOP_ECO_REROUTE_ALL=0 \
-  TOP_ECO_TRUNK_BALANCE=0 TOP_ECO_TRUNK_HOLD=0
+TOP_POST_ROUTE = TOP_PARTITION_VARIANT=final TOP_ECO_HOLD_MARGIN=1.5 TOP_ECO_SLEW_MARGIN=20 TOP_ECO_REROUTE_ALL=1 \
+  TOP_ECO_TRUNK_BALANCE=0
 top-eco-final:
 	scripts/top_post_route.sh build/timmins_iotlb eco post final $(TOP_POST_ROUTE)
 

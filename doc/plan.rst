@@ -342,7 +342,10 @@ its own shapes, which the router treats as fixed and routes around, and it reads
 The global router's guides of the held nets are removed, because the router stops on a special net's guides that
 reach none of its pins (DRT-0218 on ``clk``). The router does not give a special net its regular wire back, so the
 wire is captured before and written again afterwards, when the special wires are removed, and the DEF of every held
-net must then be unchanged.
+net must then be unchanged. After a round that held the trunk, a post-route stage that routed only the changed
+nets stopped on a scan-enable pin in the arbiter, 30 um from the trunk, without an access point (DRT-1231, run
+042), with the trunk held or not, as run 022's second round had. So the post-route stage, like the round, routes
+every signal net again and holds the trunk.
 
 Since the estimate that the tree step balances on does not see how the router lays the trunk, the trunk's nodes are
 balanced in the ECO round, on the routed layout's extraction (``TOP_ECO_TRUNK_BALANCE``): the round times the eight

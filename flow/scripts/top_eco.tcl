@@ -495,9 +495,6 @@ foreach net [$block getNets] {
 }
 set trunk_names [lmap net $trunk_nets {$net getName}]
 set trunk_before [net_hold_texts $trunk_nets $::env(RESULTS_DIR)]
-# The post-route stage routes only the changed nets, and the router takes the access points of the other pins from
-# the round. There the held trunk's special wires left a scan-enable pin in the arbiter without any (DRT-1231, run
-# 042), so that stage holds nothing (TOP_ECO_TRUNK_HOLD = 0) and only reports a trunk net that the router changed.
 set trunk_held {}
 set trunk_captured {}
 if {$::env(TOP_ECO_TRUNK_HOLD)} {
