@@ -66,3 +66,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 041_release_run/partition_final,iotlb_partition,"make signoff: base, ECO round and post-route stage final (864a41b)",11.6,0,7.6,,0,5959.6,"clean clone of 864a41b; round -1.4 to +13.2 ps before routing; routed round +3.11 ps, 5 LVT cells swapped to SLVT to +11.56 ps; sign-off --release SIGNOFF PASS (29 checks); scan and reset pass"
 041_release_run/top_final,timmins_iotlb,"make signoff: base, ECO round eco and post-route stage final, one pass (864a41b)",13.7,0,5.3,0,0,3592.3,"22 tree-builder rule nets routed at 96 nm spacing on M6/M7 in the round; no tap net marker; post-route first pass clean, no second pass; sign-off --release FAIL on routing only: clktrunk_entry_net and clktrunk_root_net 57.7 nm corner to corner on M6 at the root buffer (the round's router rerouted the root net's west end); 29 checks passed, electrical among them"
 041_release_run/flat,both,make flat-timing in make signoff (864a41b),4.3,0,5.1,,,,"flat PASS in both modes at SS and FF, all eight instances; worst setup 4.3 ps across the levels into u_partition6; trunk pins 240.8 to 256.1 ps at SS (spread 15.3); budget record written"
+042_trunk_hold/release_stopped,both,"make signoff of 6476225 (trunk wires FIXED in the top ECOs), stopped",,,,,,,"clean clone; stopped after 64 min in the partition's final report once the FIXED trial showed the root net rerouted"
+042_trunk_hold/top_round_fixed,timmins_iotlb,"top ECO round ecot on run 041's build, trunk wires FIXED (6476225, 8 threads)",17.29,0,,,0,,"flow report; router counts as run 041's round; clktrunk_root_net rerouted exactly as in run 041 (same DEF), entry net kept; not signed off"
+042_trunk_hold/top_round_held,timmins_iotlb,"top ECO round ecot2 on run 041's build, trunk held as special nets (5aba41f, 12 threads)",15.71,0,,,0,,"flow report; 3 trunk nets held and unchanged; 2 slew pins open as in run 041's round; sign-off routing PASS (0 violations)"
+042_trunk_hold/top_post_changed,timmins_iotlb,"post-route stage from ecot2, changed nets only (5aba41f held, c9decc8 not held)",,,,,,,"both stopped on DRT-1231: no access point for a scan-enable pin in the arbiter, 30 um from the trunk"
+042_trunk_hold/top_post_all,timmins_iotlb,"post-route stage finalt2 from ecot2, every net routed again, trunk held (6238ea9)",14.4,0,2.6,,0,,"9 trunk nets held and unchanged; one pass; sign-off routing, slack and electrical PASS (setup SS, hold FF); other checks not run"

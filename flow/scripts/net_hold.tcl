@@ -213,9 +213,9 @@ proc net_hold_replay {net items} {
 # The router may rip up a net's wires and lay them again while it repairs a neighbour, and it does so with a wire
 # made FIXED too (run 042). A special net it never routes, and it routes every other net around its special
 # wires. So each net is given special wires of exactly its own wires' shapes (segments and vias from the wire's
-# paths, patches from the DEF, which the path iterator leaves out) and is made special. The router removes a
-# special net's regular wire (run 042), so the wire is captured first and written again on release. Returns the
-# nets held and their captured wires; a net whose wire can't be captured is not held.
+# paths, patches from the DEF, which the path iterator leaves out) and is made special. The held nets came out of
+# the router without their regular wires (run 042), so each wire is captured first and written again on release.
+# Returns the nets held and their captured wires; a net whose wire can't be captured is not held.
 proc net_hold_begin {nets texts} {
   set tech [ord::get_db_tech]
   set held {}

@@ -11,15 +11,16 @@ gatherer and the APB4 register block. It is built in ASAP7 at 900 MHz with OpenR
 
 `make signoff` builds both levels from a clean checkout: each level to GDS in the variant `base`, then one ECO
 round into the variant `final`, each round followed by a post-route stage on its own extraction (the top's repairs
-and reroutes the changed nets, in a second pass when the first leaves a violation; the partition's swaps LVT cells
+and routes every signal net again, in a second pass when the first leaves a violation; the partition's swaps LVT cells
 to SLVT on the thinnest setup paths, with no wire changed). The partition (213.30 x 106.65 um, 22,748 um2, about
 44,300 placed cells) has given SIGNOFF PASS under `signoff run --release` (runs 038 to 041), and flat timing of
 both levels has passed in both modes at SS and FF in all eight instances (runs 038 to 041). **The top is not
 signed off, and neither is the design; Release 1.0 has not been made** (see below). In the latest clean run (run
 041, commit 864a41b) every stage ran and every own check passed, and the top's sign-off failed on one item only:
 one M6 spacing marker, 57.7 nm corner to corner between two of the clock trunk's own nets at its root buffer,
-where the kit asks 72 nm; the ECO round's router had rerouted the end of one of them. It has no fix yet.
-The RTL is frozen.
+where the kit asks 72 nm; the ECO round's router had rerouted the end of one of them. Since 6238ea9 both of the
+top's ECOs hold the trunk's kept nets through the router. On run 041's layouts this gave an unchanged trunk and a
+clean routing check (run 042), but no clean `make signoff` has run with it yet. The RTL is frozen.
 
 ## Targets and results
 
@@ -32,7 +33,7 @@ Figures from run 041, the clean `make signoff` of commit 864a41b (both levels' `
 | 900 MHz, setup at SS with 5% OCV and 33 ps | partition +11.6 ps (sign-off); top +13.7 ps (sign-off on the partition's views); flat +4.3 ps across the levels (the `rp_` inputs of `u_partition6`), all instances and modes | 041 |
 | Hold at every corner | partition +7.6 ps at FF against the rebudgeted 6 ps (sign-off); top +5.3 ps at FF (sign-off on the views); flat +5.1 ps at FF, all instances and modes | 041 |
 | Slew at most 320 ps | no pin over at either level (sign-off `electrical`) | 041 |
-| Routing clean under the kit's rules | partition clean; **top: one M6 spacing marker** between `clktrunk_entry_net` and `clktrunk_root_net`, 57.7 nm corner to corner against 72 nm (sign-off `routing` FAIL) | 041 |
+| Routing clean under the kit's rules | partition clean; **top: one M6 spacing marker** between `clktrunk_entry_net` and `clktrunk_root_net`, 57.7 nm corner to corner against 72 nm (sign-off `routing` FAIL); with the trunk held, the round and post-route stage on run 041's layouts pass `routing` (trials, run 042) | 041, 042 |
 | Partition start utilization 53% | 52.8% at placement (floorplan check), 55.2% after its ECO round | 041 |
 | Plain channels at most 12 um | 9.948 to 9.996 um (`make check-channels`) | 041 |
 | SLVT at most 28% of cells at each level | partition 0.6%, top 24.3% (`make check-slvt`) | 041 |
@@ -66,6 +67,17 @@ Verification results:
 
 Release 1.0 has not been made: no clean-checkout `make signoff` at one commit has given SIGNOFF PASS at both levels,
 so the design is not signed off as a release. Four clean runs have been made (runs 038 to 041).
+
+Run 042 (`runs/042_trunk_hold.rst`) took up run 041's one miss on run 041's own build. Marking the trunk's kept wires
+FIXED did not keep the router off them (it rerouted the root net exactly as in run 041), so a clean run of that
+commit (6476225) was stopped after 64 minutes. Holding the kept trunk nets as special nets through the router did:
+the ECO round from run 041's base left the trunk unchanged and passed sign-off's `routing` check (0 violations).
+A post-route stage that routed only the changed nets then stopped on a pin without an access point (DRT-1231), with
+the trunk held or not, so the stage now routes every signal net again; that trial routed clean with the trunk
+unchanged, setup +14.07 ps and no slew pin in the flow's report, and needed no second pass. Sign-off's `routing`, `slack` and `electrical` checks pass on that trial's final layout: 0 routing violations,
+setup +14.4 ps at SS and hold +2.6 ps at FF (run 041: +13.7 and +5.3), no slew pin over; its other checks were not
+run.
+No clean `make signoff` has run at 6238ea9 or later.
 
 Run 041 ran `make signoff` from a fresh clone of commit 864a41b with build/ empty, started at 11:04 UTC and ended
 at 16:04 (`runs/041_release_run.rst`). Every stage ran; `make` ended with status 2 on the top's sign-off:
@@ -125,8 +137,8 @@ the first step of run 041 and a trial of the top's post-route stage) on this mac
 | `make floorplan-picture` | `runs/floorplan.png` from both levels' final databases |
 | `make partition-eco` | The ECO round on the routed partition, in a flow variant of its own (`make signoff` runs `PARTITION_VARIANT=final PARTITION_ECO_FROM=base`), against the project's SDC, with sign-off's extraction of the layout before when given (`PARTITION_ECO_PARASITICS`) |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | The top's stages, each from the database of the stage before, on the views of the partition's variant `TOP_PARTITION_VARIANT` (`make signoff` passes `base`) |
-| `make top-eco` | An ECO round on the routed top in a variant of its own: the trunk's node drives balanced on the extraction (`TOP_ECO_TRUNK_BALANCE`), flavor swaps that keep wires (`TOP_ECO_CLOCK_FLAVOR`, `TOP_ECO_FLAVOR_SWAPS`), named cell swaps (`TOP_ECO_SWAPS`), nets routed again under a wider spacing (`TOP_ECO_REROUTE_NETS`), slew and hold repair, then routing of every signal net or of the changed nets only (`TOP_ECO_REROUTE_ALL`); `make top-eco-round` is the round of `make signoff` |
-| `make top-eco-final` | The top's post-route stage of `make signoff`: a pass of `make top-eco` from `eco` into `post` with only the changed nets routed again; when the flow's final report of `post` shows a violation or negative setup slack (`scripts/top_eco_open.py`), a second pass from `post` into `final`, otherwise `post` copied to `final` (`scripts/top_post_route.sh`) |
+| `make top-eco` | An ECO round on the routed top in a variant of its own: the trunk's node drives balanced on the extraction (`TOP_ECO_TRUNK_BALANCE`), flavor swaps that keep wires (`TOP_ECO_CLOCK_FLAVOR`, `TOP_ECO_FLAVOR_SWAPS`), named cell swaps (`TOP_ECO_SWAPS`), nets routed again under a wider spacing (`TOP_ECO_REROUTE_NETS`), slew and hold repair, then routing of every signal net or of the changed nets only (`TOP_ECO_REROUTE_ALL`), with the trunk's kept nets held as special nets through the detailed router (`TOP_ECO_TRUNK_HOLD`, `flow/scripts/net_hold.tcl`); `make top-eco-round` is the round of `make signoff` |
+| `make top-eco-final` | The top's post-route stage of `make signoff`: a pass of `make top-eco` from `eco` into `post` with every signal net routed again; when the flow's final report of `post` shows a violation or negative setup slack (`scripts/top_eco_open.py`), a second pass from `post` into `final`, otherwise `post` copied to `final` (`scripts/top_post_route.sh`) |
 | `make partition-eco-final` | The partition's post-route stage: on sign-off's extraction of the routed round (`PARTITION_ECO_PARASITICS`), LVT cells on each setup path under `PARTITION_VT_SETUP_MARGIN` (5 ps), or under `PARTITION_VT_PORT_MARGIN` (20 ps) for a path from an input or to an output port, swapped to their SLVT twins, which have the same pins and obstructions, where the cell's hold slack is at least `PARTITION_VT_HOLD_FLOOR` (20 ps); no wire changes, and with nothing to swap nothing is written |
 | `make signoff` | Both levels from a clean checkout: each level to GDS in the variant `base` and one ECO round into the variant `final` (the top's round writes `eco` and its post-route stage `final`; the partition's post-route stage rewrites `final` only when it swaps a cell), the top built on the partition's `base` views and repaired on its `final` views, both sign-off runs with `--release`, the hand-off views, the own checks, flat timing and the budget record, in four steps with independent stages side by side; each stage's wall time goes to `build/stage_times.csv` |
 | `make check-levels` | Channel widths, SLVT share at each level, partition clock insertion and skew, utilization |
@@ -147,14 +159,15 @@ table, and `doc/protocol_models.rst` the models. The run records are in `runs/`,
 
 - Release 1.0: no clean-checkout `make signoff` at one commit has given SIGNOFF PASS at both levels. Run 041 at
   864a41b ran every stage: the partition passed, flat timing passed, every own check passed, and the top failed
-  `routing` on one marker between two trunk nets (next item).
-- The trunk's own nets are not protected in the top's ECOs. The detailed router rips up and reroutes nets beside
-  the ones that it routes while it repairs violations, the trunk's kept wires among them, and at the corners of the
-  trunk's 96 nm wires it does not hold the kit's 72 nm: in run 041 the round rerouted the west end of
-  `clktrunk_root_net` 57.7 nm corner to corner from the stub of `clktrunk_entry_net` at the root buffer (sign-off
-  `routing` FAIL), where the base layout had 101 nm. Not fixed. Ways that have not been built or tried: keep the
-  trunk's nets out of the router's reach in the ECOs, or route the trunk's stubs at the root buffer's pins so that
-  no two of them end side by side; triple spacing on the trunk itself overflowed global routing (run 036).
+  `routing` on one marker between two trunk nets (next item). The next release run is a clean run at 6238ea9 or
+  later.
+- The trunk's kept nets are now held as special nets through the top's detailed router (6238ea9), because the
+  router rips up and reroutes nets beside those that it routes, and at the corners of the trunk's 96 nm wires it
+  does not hold the kit's 72 nm (run 041's marker). The hold has been tried only on run 041's build (run 042), not
+  in a clean `make signoff`. It rests on the router treating special wires as fixed and leaving special nets alone,
+  and on the wire being captured and written again, which the ECO checks by comparing each held net's DEF before
+  and after. Both top ECOs now route every signal net again, so the post-route stage's wires may differ from the
+  round's more than when it routed the changed nets only; its second pass covers slew pins that this leaves.
 - A tree-builder rule net that an ECO of the top routes again beside the trunk's 96 nm wires could land at 64 nm
   instead of the kit's 72 nm (`clknet_0_clktap_1_net` in run 040, three tap nets in run 032). Since 864a41b the
   ECO round gives those 22 nets 96 nm of spacing on M6 and M7 as it routes them again, and the post-route stage
