@@ -125,8 +125,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the benches, line and branch coverage and mutants of both levels under `signoff`, takes the partition
 through global placement and synthesizes the top, runs `signoff run --early` on both, and runs the floorplan,
 scan-shift and four-state reset checks, and the top post-route stage's report reader on stand-in reports
-(`make top-eco-open-check`). On a clean checkout of commit 864a41b it passed in 19 minutes (1,144 s, niced, beside
-the first step of run 041 and a trial of the top's post-route stage) on this machine, with an empty HOME.
+(`make top-eco-open-check`). On a clean checkout of commit 1595dee it passed in 16 minutes (930 s, with nothing
+else running) on this machine, with an empty HOME.
 
 | Command | What it does |
 |---|---|
