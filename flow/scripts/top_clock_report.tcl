@@ -1,8 +1,9 @@
 # Top clock report at one corner
 #
 # Loads one corner alone (TOP_CORNER slow or fast), as sign-off does, and reports the clock arrival at each of
-# the eight partition clock pins and at the top's registers, late (max) and early (min), with 5% derates. Clock
-# wires are estimated as M5 from placement, or read from the stage's SPEF when there is one.
+# the eight partition clock pins and at the top's registers, late (max) and early (min), with 5% derates, and the
+# rising clock slew at the partition clock pins. Clock wires are estimated as M5 from placement, or read from the
+# stage's SPEF when there is one.
 
 set results $::env(TOP_RESULTS)
 set reports $::env(TOP_REPORTS)
@@ -47,17 +48,22 @@ proc stats {values} {
 set out [open $reports/top_clock_${stage}_$corner.rpt w]
 puts $out "Clock arrival of $stage at $corner_tag ($corner), $parasitics, 5% derates"
 puts $out ""
-puts $out [format "%-16s %10s %10s" "partition pin" "late ps" "early ps"]
+puts $out [format "%-16s %10s %10s %10s" "partition pin" "late ps" "early ps" "slew ps"]
 set late {}
+set slews {}
 foreach index {0 1 2 3 4 5 6 7} {
   set pin u_partition$index/clk
   set max [arrival $pin max]
   set min [arrival $pin min]
+  set slew [get_property [get_pins $pin] slew_max_rise]
   lappend late $max
-  puts $out [format "%-16s %10.1f %10.1f" $pin $max $min]
+  lappend slews $slew
+  puts $out [format "%-16s %10.1f %10.1f %10.1f" $pin $max $min $slew]
 }
 lassign [stats $late] low high mean spread
 puts $out [format "partition pins: late %.1f to %.1f ps, mean %.1f, spread %.1f" $low $high $mean $spread]
+lassign [stats $slews] slew_low slew_high
+puts $out [format "partition pins: rising clock slew %.1f to %.1f ps (late)" $slew_low $slew_high]
 set pin_mean $mean
 
 # Registers by clock
