@@ -98,9 +98,13 @@ FINAL_VARS = -D variant=final -D partition_variant=final
 # Sign-off of the release runs with the release bars, under which nothing may be open.
 SIGNOFF_RELEASE ?= --release
 STAGE = scripts/stage_time.sh
+# The partition's build to GDS runs alone in step 1, so it takes 14 of the machine's 15 threads; its later stages
+# run beside the top's and keep the 8 of the flow's configuration. At 8 threads its detailed routing alone took
+# 2,859 s of the step's 4,888 s (run 043).
+PARTITION_FLOW_THREADS ?= 14
 signoff:
 	rm -f build/stage_times.csv
-	$(STAGE) partition-flow $(MAKE) --no-print-directory -j1 partition-final
+	$(STAGE) partition-flow $(MAKE) --no-print-directory -j1 partition-final NUM_CORES=$(PARTITION_FLOW_THREADS)
 	$(STAGE) partition-abstract-base $(MAKE) --no-print-directory -j1 partition-abstract PARTITION_VARIANT=base
 	$(MAKE) --no-print-directory -j2 signoff-step2-partition signoff-step2-top
 	$(MAKE) --no-print-directory -j2 signoff-step3-partition signoff-step3-top
