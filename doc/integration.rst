@@ -16,8 +16,9 @@ FAIL, on ``routing`` alone. Sign-off found one M6 spacing marker between two of 
 two wires stand 57.7 nm apart corner to corner, where the kit requires 72 nm. All 29 other checks that apply to the
 top pass, timing, slew, IR drop, DRC and LVS among them. The top is therefore not signed off, and its GDS in the
 hand-off views still carries that marker. Flat timing of both levels after the rebudget passes in both modes at SS
-and FF in all eight instances, and every check of the project's own passes (run 041). A figure that names an earlier
-run was measured on an earlier layout and was not measured again on run 041's.
+and FF in all eight instances, and every check of the project's own passes (run 041). A figure that names another
+run was measured on that run's layout and not on run 041's; run 043 (commit fc9ee7e) is a later clean run that was
+stopped in the top's sign-off, and its top was not signed off.
 
 Hand-off views
 --------------
@@ -62,7 +63,7 @@ one.
      - ``make top-handoff``
    * - Budget record
      - the Timmins-IOTLB budget record
-     - ``make budget-record``, from the budget records of flat timing runs 019 and 041
+     - ``make budget-record``, from the budget records of flat timing runs 019 and 043
 
 Each SDC is the level's single constraint set for one mode, resolved: it is read on the final database with its SPEF
 and written out again, so the port delays carry their reference registers and the file needs none of the project's
@@ -159,8 +160,9 @@ The top's budgets count from the mean arrival at the top's own registers. Flat t
 510.7 ps after the top's ``clk`` pin at SS and 340.1 ps at FF, and the mean of all registers at 513.1 and 338.9 ps.
 The top's register trees are built to track the partitions' registers at both corners (design plan, Top register
 clock across corners). ``pclk`` reaches its 91 registers 76.9 ps after its pin at SS on average (sign-off's mean,
-run 041). The spread over those registers was last measured on run 038's post-route layout, 78.9 to 84.5 ps at SS
-with the 5% late derate, by the top's clock report (``flow/scripts/top_clock_report.tcl``).
+run 041). The spread over those registers is 79.6 to 83.3 ps at SS with the 5% late derate on run 043's final layout
+and its extraction, by the top's clock report (``flow/scripts/top_clock_report.tcl``); that run's top was not
+signed off.
 
 The partition's budgets therefore assume that its ``clk`` pin is reached as long after the top's ``clk`` pin as
 the top's registers are, less the partition's own insertion. At SS in run 041 that is 510.7 less 273.5 ps, or
@@ -193,7 +195,8 @@ pin is reached first.
 
 The partition's views assume a clock slew at the ``clk`` pin: their clock-to-output arcs are written at 48 ps (SS),
 43 ps (TT) and 41 ps (FF), and their setup and hold checks are tables on the pin's slew from 10 to 85 ps, timed with
-the partition's derates. The trunk gave the pins 34 to 54 ps (run 025). The top's timing on the views counts the
+the partition's derates. On run 043's final layout the trunk gives the pins 46.7 to 59.3 ps at SS and 38.9 to 48.5 ps at FF, rising,
+within the tables (the top's clock report on that layout's extraction). The top's timing on the views counts the
 root-port inputs' budgets from the top's own registers. These sit within 2.4 ps (SS) and 1.2 ps (FF) of the mean of
 all registers (run 041). With LVT register trees they were 12.4 ps early at FF, and the views read those inputs'
 hold about 12 ps worse than flat timing (runs 029 and 030).
@@ -291,10 +294,10 @@ registers. The partition's after the one rebudget are:
 
 Every input is driven by a BUFx4 and every output loads 1.5 fF. The rebudget moved the ``rp_`` input hold budget
 from 16 to 6 ps, so the partition pads its header bits itself. The Timmins-IOTLB budget record gives each group's
-worst flat slack in every instance before and after it. After it (run 041), flat timing meets every group in both
-modes. Setup at SS holds by 4.3 ps at worst, on ``rp6_cpl_ready`` into the completion FIFO's clock gate of
-``u_partition6`` (8.9 ps in ``u_partition2``), and hold at FF by 5.1 ps or more inside the partitions (the ``rp_``
-inputs of ``u_partition5``).
+worst flat slack in every instance before and after it. After it, flat timing meets every group in both modes
+(run 043, commit fc9ee7e, whose top was not signed off): setup at SS holds by 8.7 ps at worst, inside
+``u_partition2``, and hold at FF by 2.8 ps, in ``u_partition2`` on a path across the levels. In run 041 these were
+4.3 ps (``rp6_cpl_ready`` into the completion FIFO's clock gate of ``u_partition6``) and 5.1 ps.
 
 The top's own budgets, against which you drive and load its pins:
 

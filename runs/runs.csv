@@ -71,3 +71,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 042_trunk_hold/top_round_held,timmins_iotlb,"top ECO round ecot2 on run 041's build, trunk held as special nets (5aba41f, 12 threads)",15.71,0,,,0,,"flow report; 3 trunk nets held and unchanged; 2 slew pins open as in run 041's round; sign-off routing PASS (0 violations)"
 042_trunk_hold/top_post_changed,timmins_iotlb,"post-route stage from ecot2, changed nets only (5aba41f held, c9decc8 not held)",,,,,,,"both stopped on DRT-1231: no access point for a scan-enable pin in the arbiter, 30 um from the trunk"
 042_trunk_hold/top_post_all,timmins_iotlb,"post-route stage finalt2 from ecot2, every net routed again, trunk held (6238ea9)",14.4,0,2.6,,0,,"9 trunk nets held and unchanged; one pass; sign-off routing, slack and electrical PASS (setup SS, hold FF); other checks not run"
+043_release_run/partition_final,iotlb_partition,"make signoff: base, ECO round and post-route stage final (fc9ee7e)",9.7,0,7.5,,0,5958.8,"clean clone of fc9ee7e, nothing beside it; round -0.3 to +10.1 ps before routing; routed round +9.74 ps, 3 LVT cells on rp_ paths swapped to SLVT; sign-off --release SIGNOFF PASS (29 checks); scan and reset pass"
+043_release_run/top_final,timmins_iotlb,"make signoff: base, ECO round eco and post-route stage final, one pass (fc9ee7e)",16.74,0,,0,,3644.3,"flow report of final; trunk's kept nets held as special nets, 5 in the round and 9 in the post-route stage, all unchanged; 0 router violations; sign-off --release stopped without a verdict after 55 min: 16 checks passed, routing/slack/electrical/ir/drc not ended"
+043_release_run/flat,both,make flat-timing in make signoff (fc9ee7e),8.7,0,2.8,,,,"flat PASS in both modes at SS and FF, all eight instances; worst setup 8.7 ps at SS in u_partition2, hold 2.8 ps at FF across the levels in u_partition2; trunk pins 246.9 to 259.0 ps at SS (spread 12.0); budget record written"

@@ -13,18 +13,21 @@ gatherer and the APB4 register block. It is built in ASAP7 at 900 MHz with OpenR
 round into the variant `final`, each round followed by a post-route stage on its own extraction (the top's repairs
 and routes every signal net again, in a second pass when the first leaves a violation; the partition's swaps LVT cells
 to SLVT on the thinnest setup paths, with no wire changed). The partition (213.30 x 106.65 um, 22,748 um2, about
-44,300 placed cells) has given SIGNOFF PASS under `signoff run --release` (runs 038 to 041), and flat timing of
-both levels has passed in both modes at SS and FF in all eight instances (runs 038 to 041). **The top is not
-signed off, and neither is the design; Release 1.0 has not been made** (see below). In the latest clean run (run
-041, commit 864a41b) every stage ran and every own check passed, and the top's sign-off failed on one item only:
-one M6 spacing marker, 57.7 nm corner to corner between two of the clock trunk's own nets at its root buffer,
-where the kit asks 72 nm; the ECO round's router had rerouted the end of one of them. Since 6238ea9 both of the
-top's ECOs hold the trunk's kept nets through the router. On run 041's layouts this gave an unchanged trunk and a
-clean routing check (run 042), but no clean `make signoff` has run with it yet. The RTL is frozen.
+44,300 placed cells) has given SIGNOFF PASS under `signoff run --release` (runs 038 to 041 and 043), and flat timing of
+both levels has passed in both modes at SS and FF in all eight instances (runs 038 to 041, 043). **The top is not
+signed off, and neither is the design; Release 1.0 has not been made** (see below). In run 041 (commit 864a41b) every
+stage ran and every own check passed, and the top's sign-off failed on one item only: one M6 spacing marker between
+two of the clock trunk's own nets at its root buffer, where the ECO round's router had rerouted one of them. Since
+6238ea9 both of the top's ECOs hold the trunk's kept nets through the router. Run 043, the first clean `make signoff`
+with that hold (commit fc9ee7e), left the trunk unchanged through both ECOs with 0 router violations, and the
+partition passed its sign-off, but every stage ran 19 to 47% slower than in run 041 on this machine and the run was
+stopped in the top's sign-off, which gave no verdict. The RTL is frozen.
 
 ## Targets and results
 
-Figures from run 041, the clean `make signoff` of commit 864a41b (both levels' `final` layouts).
+Figures from run 041, the clean `make signoff` of commit 864a41b (both levels' `final` layouts), the last clean run
+that ran every stage. Run 043 (fc9ee7e) was stopped in the top's sign-off; its figures up to there are in
+`runs/043_release_run.rst`.
 
 | Target (specification) | Result | Run |
 |---|---|---|
@@ -66,7 +69,31 @@ Verification results:
 ## Release 1.0
 
 Release 1.0 has not been made: no clean-checkout `make signoff` at one commit has given SIGNOFF PASS at both levels,
-so the design is not signed off as a release. Four clean runs have been made (runs 038 to 041).
+so the design is not signed off as a release. Five clean runs have been made (runs 038 to 041 and 043).
+
+Run 043 ran `make signoff` from a fresh clone of commit fc9ee7e with build/ empty and nothing beside it, from 22:59
+UTC. It was stopped at 04:34 UTC in the top's `signoff run --release`, 55 minutes into it, because at this
+machine's pace the sign-off would have ended near 05:30 UTC, six and a half hours after the start, later than the
+run's results could be recorded in the time available (`runs/043_release_run.rst`):
+
+| Item | Result |
+|---|---|
+| Partition, `signoff run --release` | **SIGNOFF PASS**, 29 checks passed: setup +9.7 ps at SS, hold +7.5 ps at FF, IR drop 0.62%, 0 DRC; its post-route stage swapped 3 cells on `rp_` paths to SLVT |
+| Top's ECO round and post-route stage | the 5 and then 9 kept trunk nets held as special nets and unchanged through the router, 0 router violations; the post-route stage's first pass left no violation in the flow's report (setup +16.74 ps), so no second pass ran |
+| Top, `signoff run --release` | **no verdict**: stopped; 16 checks had passed after 55 minutes (lock, design, size, structure, bench, equiv, coverage, rtl, gatesim, grid, crossings, placement, mutants, macros, lvs, power); routing, parasitics, slack, electrical, ir, drc and the other checks had not ended |
+| Flat timing, both modes, SS and FF, eight instances | **PASS**: setup +8.7 ps at SS (inside `u_partition2`), hold +2.8 ps at FF (`u_partition2`, across the levels); the budget record ran |
+| Own checks: scan shift of both levels, reset, channels, SLVT, partition clock, utilization, hand-off views | pass |
+
+| Step | Stages (threads) and wall times, run 043 |
+|---|---|
+| 1 | partition to GDS, `base` (8): 81 min; its views: 3 min |
+| 2 | partition extraction 2 min, ECO round `final` (8) 64 min, extraction 3 min, post-route stage 8 min, views 4 min, beside top placement 19 min, tree 4 min, global route 7 min, detailed route (8) 62 min, final report and GDS 6 min |
+| 3 | partition sign-off `--release` (4 jobs) 34 min, scan shift 4 min, reset 0.1 min, beside the top's ECO round (12) 53 min and its post-route stage 45 min (one pass) |
+| 4 | top sign-off `--release` (8 jobs) stopped after 55 min, beside hand-off 10 min, top scan shift 5 min, own checks 3 min, flat timing 36 min, budget record |
+
+Steps 1 to 3 took 4 h 40 min against 3 h 32 min in run 041. Since this run, step 1 gives the partition's build 14
+threads (`PARTITION_FLOW_THREADS`), because nothing runs beside it; its detailed routing took 2,859 s of the step
+at 8 threads. That change has not yet run in a clean `make signoff`.
 
 Run 042 (`runs/042_trunk_hold.rst`) took up run 041's one miss on run 041's own build. Marking the trunk's kept wires
 FIXED did not keep the router off them (it rerouted the root net exactly as in run 041), so a clean run of that
@@ -77,7 +104,7 @@ the trunk held or not, so the stage now routes every signal net again; that tria
 unchanged, setup +14.07 ps and no slew pin in the flow's report, and needed no second pass. Sign-off's `routing`, `slack` and `electrical` checks pass on that trial's final layout: 0 routing violations,
 setup +14.4 ps at SS and hold +2.6 ps at FF (run 041: +13.7 and +5.3), no slew pin over; its other checks were not
 run.
-No clean `make signoff` has run at 6238ea9 or later.
+Run 043 is the first clean `make signoff` at 6238ea9 or later; it gave no verdict for the top.
 
 Run 041 ran `make signoff` from a fresh clone of commit 864a41b with build/ empty, started at 11:04 UTC and ended
 at 16:04 (`runs/041_release_run.rst`). Every stage ran; `make` ended with status 2 on the top's sign-off:
@@ -133,7 +160,7 @@ else running) on this machine, with an empty HOME.
 | `make partition-final` | Synthesis to GDS of the partition, with a report after each stage and the floorplan check |
 | `make partition-abstract` | The partition's LEF and one Liberty file a corner, each written in a session of its own, with the check arcs timed again with the derates on the clock pin's slew |
 | `make handoff`, `make handoff-check` | The hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty a corner, netlist, SPEF, one resolved SDC a mode), and each SDC loaded in a plain sta session |
-| `make budget-record` | `doc/budget_record.rst` from the flat runs' records (runs 019 and 041) |
+| `make budget-record` | `doc/budget_record.rst` from the flat runs' records (runs 019 and 043) |
 | `make floorplan-picture` | `runs/floorplan.png` from both levels' final databases |
 | `make partition-eco` | The ECO round on the routed partition, in a flow variant of its own (`make signoff` runs `PARTITION_VARIANT=final PARTITION_ECO_FROM=base`), against the project's SDC, with sign-off's extraction of the layout before when given (`PARTITION_ECO_PARASITICS`) |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | The top's stages, each from the database of the stage before, on the views of the partition's variant `TOP_PARTITION_VARIANT` (`make signoff` passes `base`) |
@@ -159,12 +186,13 @@ table, and `doc/protocol_models.rst` the models. The run records are in `runs/`,
 
 - Release 1.0: no clean-checkout `make signoff` at one commit has given SIGNOFF PASS at both levels. Run 041 at
   864a41b ran every stage: the partition passed, flat timing passed, every own check passed, and the top failed
-  `routing` on one marker between two trunk nets (next item). The next release run is a clean run at 6238ea9 or
-  later.
+  `routing` on one marker between two trunk nets (next item). Run 043 at fc9ee7e was stopped in the top's sign-off
+  without a verdict (the item after next). The next release run is a clean run at the latest commit.
 - The trunk's kept nets are now held as special nets through the top's detailed router (6238ea9), because the
   router rips up and reroutes nets beside those that it routes, and at the corners of the trunk's 96 nm wires it
-  does not hold the kit's 72 nm (run 041's marker). The hold has been tried only on run 041's build (run 042), not
-  in a clean `make signoff`. It rests on the router treating special wires as fixed and leaving special nets alone,
+  does not hold the kit's 72 nm (run 041's marker). In the clean run 043 the held nets came through both ECOs
+  unchanged with 0 router violations, but its sign-off was stopped before its routing check ended; sign-off has passed
+  `routing` on a held layout only in run 042's trial on run 041's build. It rests on the router treating special wires as fixed and leaving special nets alone,
   and on the wire being captured and written again, which the ECO checks by comparing each held net's DEF before
   and after. Both top ECOs now route every signal net again, so the post-route stage's wires may differ from the
   round's more than when it routed the changed nets only; its second pass covers slew pins that this leaves.
@@ -178,16 +206,20 @@ table, and `doc/protocol_models.rst` the models. The run records are in `runs/`,
 - Detailed routing does not repeat at a fixed thread count on this machine: runs 038 and 039 routed the same
   placement and guides differently (20,749 of 45,202 partition nets), and the partition's round moved 12 ps. The
   post-route stages of both levels take up such spread; how wide it can be is known from these two runs only.
-- The critical path of `make signoff` is about 4 h 18 to 4 h 24 min on this machine (runs 038 and 039; 4 h 50 min
-  in run 040 and 4 h 59 min in run 041 with other work beside them), under the aim of five hours but with no room
-  for a second round; the top's post-route stage adds about 30 minutes when it needs its second pass.
+- The critical path of `make signoff` was 4 h 18 to 4 h 24 min (runs 038 and 039; 4 h 50 min in run 040 and 4 h 59
+  min in run 041 with other work beside them). In run 043 every stage ran 19 to 47% slower with nothing beside it:
+  steps 1 to 3 took 4 h 40 min, and with the top's sign-off at the same pace the run would have taken about 6 h 30
+  min, over the aim of five hours and too long to finish and be recorded within one session. The 14 threads of
+  step 1 (since run 043) shorten the partition's detailed routing only; the top's sign-off (87 minutes at 8 jobs in
+  run 041) and the top's build and ECOs (8 and 12 threads) remain on the critical path. The top's post-route stage
+  adds about 30 minutes when it needs its second pass.
 - The layouts that `signoff` passed before, the partition's `eco2` (runs 020 and 035) and the top's `eco5` (run
   034), came from a synthesized partition netlist that a clean rebuild no longer gives: the same 6,790 flops and 82
   clock gates, grouped differently (run 037); why was not isolated. Two clean rebuilds (runs 038 and 039) give the same
   netlist byte for byte. Their rounds are no longer in the Makefile,
   and the sign-off configuration now reads the variants `final`.
-- The partition's clock skew is 60.9 ps at SS against the plan's aim of 60 ps (limit 80) in run 041 (62.1 ps in run
-  038, after the clock balance step moved 124 register groups later).
+- The partition's clock skew is 61.4 ps at SS against the plan's aim of 60 ps (limit 80) in run 043 (60.9 ps in run
+  041, 62.1 ps in run 038, after the clock balance step moved 124 register groups later).
 - Flat setup across the levels on `rp_cpl_ready` into the completion FIFO's clock gate is the thinnest path: +0.5 ps
   in run 038, -1.8 ps in run 039 at 38dbf74 (instances 3 and 7, whose clock pins the routed trunk reaches 11 ps
   before the budgets' assumption), +8.5 ps once the partition's stage keeps 20 ps at its ports (935e3b4, on a copy
@@ -209,5 +241,6 @@ table, and `doc/protocol_models.rst` the models. The run records are in `runs/`,
   did not finish.
 - The IOMMU flag policy of the reference model (W only without no-write, X only with execute) is the model's own
   choice, and the walk issue order between contexts is not checked.
-- The integration notes give run 041's figures, except the spread of `pclk` arrival (run 038) and the trunk's
-  slew at the partition clock pins (run 025), which no run 041 report gives, each with its run.
+- The integration notes give run 041's figures, except the budget record's flat slacks, the spread of `pclk`
+  arrival and the trunk's slew at the partition clock pins, which come from run 043, whose top was not signed off;
+  the last two from the top's clock report run by hand on that run's final layout, each with its run.
