@@ -153,8 +153,13 @@ at SS (spread 12.0 ps: within the 20 ps limit, the 10 ps aim missed; the round's
 reroute) and 174.9 to 189.4 ps at FF (14.5 ps). Mean clock arrival at the top's registers 514.6 ps at SS and 344.2
 ps at FF. The worst clock slew, reported only because the SDC sets no clock-path limit, is 149.2 ps at SS.
 
-The hold slack of 2.8 ps at FF across the levels in ``u_partition2`` is thinner than run 041's 5.1 ps; its path was
-not read in this run.
+The hold slack of 2.8 ps at FF across the levels, thinner than run 041's 5.1 ps, is on ``rp2_cpl_ready`` into
+``u_partition2/u_rp_interface/u_cpl_fifo/read_pointer[2]`` (``build/flat/func_FF/hold.rpt``; the same in the shift
+mode). Its data path runs through ``hold10147``, ``hold7690`` and ``input585``, two of which the partition's
+post-route stage had swapped to SLVT for setup on the same ``rp_cpl_ready`` input; that stage keeps a 20 ps hold
+floor in the partition's own timing, against the 6 ps port budget. ``u_partition2``'s clock pin is the one that the
+trunk reaches last at FF (189.4 ps against 174.9 ps for the first), which costs its inputs hold margin as the
+integration notes describe.
 
 
 Top clock report on the final layout

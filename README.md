@@ -225,6 +225,10 @@ table, and `doc/protocol_models.rst` the models. The run records are in `runs/`,
   before the budgets' assumption), +8.5 ps once the partition's stage keeps 20 ps at its ports (935e3b4, on a copy
   of run 039's build), +7.1 ps in run 040 (`u_partition2`), +4.3 ps in run 041 (`u_partition6`, through
   `hold10147/A`).
+- Flat hold at FF across the levels is 2.8 ps in run 043, on `rp2_cpl_ready` into the completion FIFO's read
+  pointer of `u_partition2`, whose clock pin the trunk reaches last (5.1 ps in run 041). Two buffers on that path are
+  cells that the partition's post-route stage swaps to SLVT for setup on the same input; the stage's 20 ps hold floor
+  is measured in the partition's own timing, not across the levels.
 - The top's round balances the trunk's node drives before it reroutes every signal net, and the reroute undoes
   part of it (4.1 ps of pin spread at SS before, 10.6 ps in flat timing after, run 039; 8.0 and 13.1 ps in run
   040, 6.3 and 15.3 ps in run 041, against the 10 ps aim); the post-route stage does not balance again.
