@@ -152,8 +152,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the benches, line and branch coverage and mutants of both levels under `signoff`, takes the partition
 through global placement and synthesizes the top, runs `signoff run --early` on both, and runs the floorplan,
 scan-shift and four-state reset checks, and the top post-route stage's report reader on stand-in reports
-(`make top-eco-open-check`). On a clean checkout of commit 1595dee it passed in 16 minutes (930 s, with nothing
-else running) on this machine, with an empty HOME.
+(`make top-eco-open-check`). On a clean checkout of commit de1716a it passed in 25 minutes (1,470 s, with nothing
+else running) on this machine, with an empty HOME (16 minutes for 1595dee on the machine of runs 038 to 042).
 
 | Command | What it does |
 |---|---|
