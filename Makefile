@@ -102,6 +102,9 @@ STAGE = scripts/stage_time.sh
 # run beside the top's and keep the 8 of the flow's configuration. At 8 threads its detailed routing alone took
 # 2,859 s of the step's 4,888 s (run 043).
 PARTITION_FLOW_THREADS ?= 14
+# The top's sign-off runs in step 4 beside the hand-off (4 threads for 10 minutes) and flat timing (2 threads), so it
+# takes 12 jobs; at 8 jobs it took 87 minutes in run 041, most of them in its DRC windows.
+TOP_SIGNOFF_JOBS ?= 12
 signoff:
 	rm -f build/stage_times.csv
 	$(STAGE) partition-flow $(MAKE) --no-print-directory -j1 partition-final NUM_CORES=$(PARTITION_FLOW_THREADS)
@@ -168,7 +171,7 @@ top-eco-open-check:
 	tests/checks/top_eco_open_bad.sh
 
 signoff-step4-top:
-	$(STAGE) top-signoff $(SIGNOFF) run signoff/timmins_iotlb.toml $(FINAL_VARS) -j 8 $(SIGNOFF_RELEASE) --out build/signoff/timmins_iotlb
+	$(STAGE) top-signoff $(SIGNOFF) run signoff/timmins_iotlb.toml $(FINAL_VARS) -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_RELEASE) --out build/signoff/timmins_iotlb
 
 signoff-step4-checks:
 	$(STAGE) handoff $(MAKE) --no-print-directory -j1 handoff handoff-check $(FINAL)

@@ -163,8 +163,9 @@ TOP_ECO_PADDING     ?= 2
 TOP_ECO_JUDGE_ONLY  ?= 0
 # Reroute every signal net (1) or only those whose pins changed or moved (0); see top_eco.tcl.
 TOP_ECO_REROUTE_ALL ?= 1
-# The ECO's router runs on its own pinned thread count.
-TOP_ECO_THREADS     ?= 12
+# The ECO's router runs on its own pinned thread count: in make signoff's step 3 beside the partition's sign-off
+# (4 jobs, the first 40 minutes of the step's 90), so 13 of the machine's 15.
+TOP_ECO_THREADS     ?= 13
 # Clock buffers to swap (instance=master) and buffers to remove before the repair (doc/plan.rst, Clock trunk balance)
 TOP_ECO_SWAPS       ?=
 TOP_ECO_REMOVE      ?=
