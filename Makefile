@@ -174,7 +174,7 @@ signoff-step4-top:
 	$(STAGE) top-signoff $(SIGNOFF) run signoff/timmins_iotlb.toml $(FINAL_VARS) -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_RELEASE) --out build/signoff/timmins_iotlb
 
 signoff-step4-checks:
-	$(STAGE) handoff $(MAKE) --no-print-directory -j1 handoff handoff-check $(FINAL)
+	$(STAGE) handoff $(MAKE) --no-print-directory -j1 handoff handoff-check handoff-views-check $(FINAL)
 	$(STAGE) top-scan-shift $(MAKE) --no-print-directory top-scan-check $(FINAL) TOP_SCAN_ODB=build/timmins_iotlb/results/asap7/timmins_iotlb/final/6_final.odb
 	$(STAGE) check-levels $(MAKE) --no-print-directory check-levels $(FINAL)
 	$(STAGE) flat-timing $(MAKE) --no-print-directory flat-timing FLAT_ARGS="--top-variant final --part-variant final"

@@ -1,6 +1,7 @@
 # Hand-off views
 
 .PHONY: handoff handoff-inputs partition-handoff top-handoff handoff-check handoff-check-bad budget-record budget-record-bad
+.PHONY: handoff-views-check handoff-views-check-bad
 
 HANDOFF_DIR       ?= $(CURDIR)/build/handoff
 PARTITION_HANDOFF ?= $(HANDOFF_DIR)/iotlb_partition
@@ -113,6 +114,15 @@ handoff-check:
 # Show the check failing on damaged copies of the SDC
 handoff-check-bad:
 	tests/handoff/check_handoff_bad.sh $(HANDOFF_DIR)
+
+# Read each level's LEF abstract in OpenROAD and its Liberty of each corner in sta, against its netlist, its
+# outline and each other, and time each level as a block from its Liberty alone
+handoff-views-check:
+	tests/handoff/check_views.sh $(HANDOFF_DIR)
+
+# Show that check failing on damaged copies of the partition's views
+handoff-views-check-bad:
+	tests/handoff/check_views_bad.sh $(HANDOFF_DIR)
 
 # Write the budget record from the flat runs before and after the rebudget
 BUDGET_BEFORE       ?= runs/019_budget_record.csv

@@ -160,6 +160,7 @@ else running) on this machine, with an empty HOME (16 minutes for 1595dee on the
 | `make partition-final` | Synthesis to GDS of the partition, with a report after each stage and the floorplan check |
 | `make partition-abstract` | The partition's LEF and one Liberty file a corner, each written in a session of its own, with the check arcs timed again with the derates on the clock pin's slew |
 | `make handoff`, `make handoff-check` | The hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty a corner, netlist, SPEF, one resolved SDC a mode), and each SDC loaded in a plain sta session |
+| `make handoff-views-check` | Each level's LEF abstract read in OpenROAD and its Liberty of each corner in sta: outline, class, pins and directions against the netlist, supply pins, clock-to-output arcs on every output not driven by a tie cell, setup and hold arcs, each corner at least 5% faster than the next slower on every delay arc, and the level timed as a block from each corner's Liberty alone (`tests/handoff/check_views.py`) |
 | `make budget-record` | `doc/budget_record.rst` from the flat runs' records (runs 019 and 043) |
 | `make floorplan-picture` | `runs/floorplan.png` from both levels' final databases |
 | `make partition-eco` | The ECO round on the routed partition, in a flow variant of its own (`make signoff` runs `PARTITION_VARIANT=final PARTITION_ECO_FROM=base`), against the project's SDC, with sign-off's extraction of the layout before when given (`PARTITION_ECO_PARASITICS`) |
