@@ -74,3 +74,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 043_release_run/partition_final,iotlb_partition,"make signoff: base, ECO round and post-route stage final (fc9ee7e)",9.7,0,7.5,,0,5958.8,"clean clone of fc9ee7e, nothing beside it; round -0.3 to +10.1 ps before routing; routed round +9.74 ps, 3 LVT cells on rp_ paths swapped to SLVT; sign-off --release SIGNOFF PASS (29 checks); scan and reset pass"
 043_release_run/top_final,timmins_iotlb,"make signoff: base, ECO round eco and post-route stage final, one pass (fc9ee7e)",16.74,0,,0,,3644.3,"flow report of final; trunk's kept nets held as special nets, 5 in the round and 9 in the post-route stage, all unchanged; 0 router violations; sign-off --release stopped without a verdict after 55 min: 16 checks passed, routing/slack/electrical/ir/drc not ended"
 043_release_run/flat,both,make flat-timing in make signoff (fc9ee7e),8.7,0,2.8,,,,"flat PASS in both modes at SS and FF, all eight instances; worst setup 8.7 ps at SS in u_partition2, hold 2.8 ps at FF across the levels in u_partition2; trunk pins 246.9 to 259.0 ps at SS (spread 12.0); budget record written"
+044_release_run/partition_base,iotlb_partition,"make signoff step 1: synthesis to GDS, base, 14 threads (76894a5)",,,,,,,"clean clone of 76894a5; 4,479 s (detailed routing 35 min 15 s against 47 min 37 s at 8 threads in run 043); views 204 s; make handoff-views-check PASS on these views"
+044_release_run/partition_final,iotlb_partition,"ECO round and post-route stage final, by hand after the OOM kill (76894a5)",5.89,0,7.79,,,,"first ECO round killed by the kernel's OOM killer (18.4 GB) with a CI trial beside step 2; rerun by hand: round -9.2 to +13.5 ps before routing; routed +5.89 ps, 3 LVT cells swapped to SLVT; not signed off (machine shut down in step 3)"
+044_release_run/top_base,timmins_iotlb,"make signoff step 2: top base to GDS (76894a5)",,,,,,,"top placement 1,059 s, tree 182 s, global route 385 s, detailed route 3,373 s, final 363 s; step 3 lost with the machine"

@@ -64,7 +64,8 @@ Verification results:
 | Four-state reset simulation (`make reset-x`) | pass (run 041) | pass (run 041) |
 | Scan shift through every chain (`make scan-shift`, `make top-scan-check`) | pass, 8 chains of 844 and 845 flops (run 041) | pass, 3 chains, 3,479 scan flops, the longest 1,694 (run 041) |
 | Flat timing (`make flat-timing`) | PASS in both modes at SS and FF, all eight instances (run 041) | |
-| Hand-off views (`make handoff handoff-check`) | built on `final`, both resolved SDCs load in plain sta (run 041) | built on `final`, both resolved SDCs load in plain sta; its LEF and Liberty are written but not loaded by any check |
+| Hand-off views (`make handoff handoff-check`) | built on `final`, both resolved SDCs load in plain sta (run 041) | built on `final`, both resolved SDCs load in plain sta (run 041) |
+| Hand-off LEF and Liberty (`make handoff-views-check`, `-bad`) | PASS on run 044's `base` views: 702 port bits, 299 delay arcs, fast over slow at most 0.62, timed from each Liberty (setup 247.9, 453.0, 565.4 ps at FF, TT, SS); five damaged copies fail | not yet run on the top's views |
 
 ## Release 1.0
 
@@ -152,8 +153,10 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the benches, line and branch coverage and mutants of both levels under `signoff`, takes the partition
 through global placement and synthesizes the top, runs `signoff run --early` on both, and runs the floorplan,
 scan-shift and four-state reset checks, and the top post-route stage's report reader on stand-in reports
-(`make top-eco-open-check`). On a clean checkout of commit de1716a it passed in 25 minutes (1,470 s, with nothing
-else running) on this machine, with an empty HOME (16 minutes for 1595dee on the machine of runs 038 to 042).
+(`make top-eco-open-check`). On a clean checkout of commit 3e07f1f it passed in 23 minutes (1,351 s) with an empty
+HOME, beside the end of run 044's step 2 (25 minutes for de1716a with nothing else running; 16 minutes for 1595dee on
+the machine of runs 038 to 042). CI's partition synthesis takes up to 16.6 GB: it must not run beside step 2 of
+`make signoff`, whose two detailed routers take about 34 GB of the machine's 48 GB (run 044).
 
 | Command | What it does |
 |---|---|
