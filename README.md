@@ -65,7 +65,7 @@ Verification results:
 | Scan shift through every chain (`make scan-shift`, `make top-scan-check`) | pass, 8 chains of 844 and 845 flops (run 041) | pass, 3 chains, 3,479 scan flops, the longest 1,694 (run 041) |
 | Flat timing (`make flat-timing`) | PASS in both modes at SS and FF, all eight instances (run 041) | |
 | Hand-off views (`make handoff handoff-check`) | built on `final`, both resolved SDCs load in plain sta (run 041) | built on `final`, both resolved SDCs load in plain sta (run 041) |
-| Hand-off LEF and Liberty (`make handoff-views-check`, `-bad`) | PASS on run 044's `base` views: 702 port bits, 299 delay arcs, fast over slow at most 0.62, timed from each Liberty (setup 247.9, 453.0, 565.4 ps at FF, TT, SS); five damaged copies fail | not yet run on the top's views |
+| Hand-off LEF and Liberty (`make handoff-views-check`, `-bad`) | PASS on run 045's `base` views: 702 port bits, 299 delay arcs, fast over slow at most 0.62, timed from each Liberty with zero port delays (setup 251.7, 457.7, 570.6 ps at SS, TT, FF); five damaged copies fail | PASS on run 045's `base` views (since fa36359, which puts each clock in a group of its own): 2,571 port bits, 735 delay arcs, fast over slow at most 0.74; with zero port delays setup -435.1 ps at SS on `scan_en` and hold -179.7 ps on `scan_in[34]`, figures that only show the block timed, since the SDC's budgets give those ports delays against the clock inside the block |
 
 ## Release 1.0
 
