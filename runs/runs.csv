@@ -77,3 +77,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 044_release_run/partition_base,iotlb_partition,"make signoff step 1: synthesis to GDS, base, 14 threads (76894a5)",,,,,,,"clean clone of 76894a5; 4,479 s (detailed routing 35 min 15 s against 47 min 37 s at 8 threads in run 043); views 204 s; make handoff-views-check PASS on these views"
 044_release_run/partition_final,iotlb_partition,"ECO round and post-route stage final, by hand after the OOM kill (76894a5)",5.89,0,7.79,,,,"first ECO round killed by the kernel's OOM killer (18.4 GB) with a CI trial beside step 2; rerun by hand: round -9.2 to +13.5 ps before routing; routed +5.89 ps, 3 LVT cells swapped to SLVT; not signed off (machine shut down in step 3)"
 044_release_run/top_base,timmins_iotlb,"make signoff step 2: top base to GDS (76894a5)",,,,,,,"top placement 1,059 s, tree 182 s, global route 385 s, detailed route 3,373 s, final 363 s; step 3 lost with the machine"
+045_release_run/partition_final,iotlb_partition,"make signoff: base, ECO round and post-route stage final (3e07f1f; step 4 at fa36359)",8.8,0,7.0,,0,5957.6,"clean clone on a new machine; round -16.5 to +10.3 ps before routing; routed +3.89 ps, 4 LVT cells swapped to SLVT to +8.79 ps; sign-off --release SIGNOFF PASS (29 checks); scan and reset pass"
+045_release_run/top_final,timmins_iotlb,"make signoff: base, ECO round eco and post-route stage final, one pass (3e07f1f; step 4 at fa36359)",22.3,0,5.1,0,0,,"trunk pins 252.2 to 253.8 ps at SS after the round's balance; 4 and then 9 kept trunk nets held and unchanged; sign-off --release SIGNOFF PASS (30 checks), IR 1.10%, 0 DRC; release 1.0"
+045_release_run/flat,both,make flat-timing in make signoff (fa36359),8.7,0,5.1,,,,"flat PASS in both modes at SS and FF, all eight instances; cross-level setup 13.0 ps and hold 10.4 ps; trunk pins 241.0 to 242.5 ps at SS (spread 1.5); budget record written; make signoff 5 h 43 min"
