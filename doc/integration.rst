@@ -8,25 +8,21 @@ shared logic: the north row (``u_partition0`` to ``u_partition3``) is placed R0 
 partition alone, from the hand-off views. The ports and messages are specified in the Timmins-IOTLB interface
 document, and the sizes and budgets are derived in the Timmins-IOTLB design plan.
 
-The views and figures here are those of run 041, ``make signoff`` from a clean checkout of commit 864a41b. The
-partition's variant ``final`` (its ECO round and post-route stage) gives SIGNOFF PASS under
-``signoff run --release``. The top's ``final`` (its ECO round and one pass of its post-route stage) gives SIGNOFF
-FAIL, on ``routing`` alone. Sign-off found one M6 spacing marker between two of the clock trunk's own nets,
-``clktrunk_entry_net`` and ``clktrunk_root_net``, at the root buffer ``clktrunk_root`` (444.660, 150.288 um). The
-two wires stand 57.7 nm apart corner to corner, where the kit requires 72 nm. All 29 other checks that apply to the
-top pass, timing, slew, IR drop, DRC and LVS among them. The top is therefore not signed off, and its GDS in the
-hand-off views still carries that marker. Flat timing of both levels after the rebudget passes in both modes at SS
-and FF in all eight instances, and every check of the project's own passes (run 041). A figure that names another
-run was measured on that run's layout and not on run 041's; run 043 (commit fc9ee7e) is a later clean run that was
-stopped in the top's sign-off, and its top was not signed off.
+The views are those of run 045, release 1.0: ``make signoff`` from a clean checkout, recorded as the run of commit
+fa36359. Both levels' variants ``final`` give SIGNOFF PASS under ``signoff run --release``: the partition with 29
+checks passed and the top with 30, timing, slew, routing, IR drop, DRC and LVS among them. Flat timing of both
+levels after the rebudget passes in both modes at SS and FF in all eight instances, and every check of the
+project's own passes (run 045). The clock arrival, insertion and trunk figures, the port budgets' flat slacks and
+the budget record are run 045's. Each figure that names another run (041 or 043) was measured on that run's
+layout and was not measured again on run 045's.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes every view into ``build/handoff/iotlb_partition/`` and ``build/handoff/timmins_iotlb/`` from
 the final databases of the flow variants given by ``PARTITION_VARIANT`` and ``TOP_VARIANT``. ``make signoff`` passes
-``final`` for both and builds the views beside the top's sign-off, so the views of run 041 hold the layouts
-described above, the top's with its spacing marker. It checks every input of both levels before it clears either
+``final`` for both and builds the views beside the top's sign-off, so the views of run 045 hold the signed-off
+layouts described above. It checks every input of both levels before it clears either
 folder, and it stops with a message that names the file when a database, its SPEF, GDS or netlist is missing or
 empty, when the partition's LEF or Liberty is older than the partition's final database, or when the partition's LEF
 is not the one that the top's last stage read (the top's flow records the views of every stage). A partition Liberty
@@ -63,7 +59,7 @@ one.
      - ``make top-handoff``
    * - Budget record
      - the Timmins-IOTLB budget record
-     - ``make budget-record``, from the budget records of flat timing runs 019 and 043
+     - ``make budget-record``, from the budget records of flat timing runs 019 and 045
 
 Each SDC is the level's single constraint set for one mode, resolved: it is read on the final database with its SPEF
 and written out again, so the port delays carry their reference registers and the file needs none of the project's
@@ -151,27 +147,26 @@ outline, so route nothing of your own over the block.
 Clocks
 ------
 
-The partition's budgets count from the mean clock arrival at its registers. In run 041 that mean is 273.5 ps after
-its ``clk`` pin at SS, 204.1 ps at TT and 164.6 ps at FF, and every port register lies within 15.3 ps of it
-(sign-off). The project's clock check (``make check-levels``) measures 303.7 ps of insertion and 60.9 ps of skew at
-SS over the registers and macro clock pins (run 041).
+The partition's budgets count from the mean clock arrival at its registers. In run 045 that mean is 273.4 ps after
+its ``clk`` pin at SS, 204.0 ps at TT and 164.6 ps at FF, and every port register lies within 15.5 ps of it
+(sign-off). The project's clock check (``make check-levels``) measures 303.0 ps of insertion and 60.7 ps of skew at
+SS over the registers and macro clock pins (run 045).
 
-The top's budgets count from the mean arrival at the top's own registers. Flat timing of run 041 puts that mean
-510.7 ps after the top's ``clk`` pin at SS and 340.1 ps at FF, and the mean of all registers at 513.1 and 338.9 ps.
+The top's budgets count from the mean arrival at the top's own registers. Flat timing of run 045 puts that mean
+502.3 ps after the top's ``clk`` pin at SS and 334.4 ps at FF, and the mean of all registers at 504.7 and 334.5 ps.
 The top's register trees are built to track the partitions' registers at both corners (design plan, Top register
-clock across corners). ``pclk`` reaches its 91 registers 76.9 ps after its pin at SS on average (sign-off's mean,
-run 041). The spread over those registers is 79.6 to 83.3 ps at SS with the 5% late derate on run 043's final layout
+clock across corners). ``pclk`` reaches its registers 73.5 ps after its pin at SS on average (sign-off's mean,
+run 045). The spread over those registers is 79.6 to 83.3 ps at SS with the 5% late derate on run 043's final layout
 and its extraction, by the top's clock report (``flow/scripts/top_clock_report.tcl``); that run's top was not
 signed off.
 
 The partition's budgets therefore assume that its ``clk`` pin is reached as long after the top's ``clk`` pin as
-the top's registers are, less the partition's own insertion. At SS in run 041 that is 510.7 less 273.5 ps, or
-237.2 ps. With the specification's 20 ps of spread between the eight pins, within the top's 275 ps, the window runs
-from 237.2 to 257.2 ps at SS. A pin reached later costs that instance's inputs about as much hold margin, and one
-reached earlier as much setup margin. In run 041 the eight pins are reached 240.8 to 256.1 ps after the top's
-``clk`` pin at SS, inside that window, although their spread of 15.3 ps is above the specification's aim of
-10 ps. The ``rp_`` inputs keep 4.3 ps or more of setup at SS in flat timing, the least in ``u_partition6``, whose
-pin is reached first.
+the top's registers are, less the partition's own insertion. At SS in run 045 that is 502.3 less 273.4 ps, or
+228.9 ps. With the specification's 20 ps of spread between the eight pins, within the top's 275 ps, the window runs
+from 228.9 to 248.9 ps at SS. A pin reached later costs that instance's inputs about as much hold margin, and one
+reached earlier as much setup margin. In run 045 the eight pins are reached 241.0 to 242.5 ps after the top's
+``clk`` pin at SS, inside that window, with a spread of 1.5 ps against the specification's aim of 10 ps. The
+``rp_`` inputs keep 12.97 ps or more of setup at SS and 10.36 ps of hold at FF in flat timing.
 
 .. list-table:: Clock arrival (ps)
    :header-rows: 1
@@ -181,17 +176,17 @@ pin is reached first.
      - FF
      - Run
    * - Partition ``clk`` pins after the top's ``clk`` pin
-     - 240.8 to 256.1 (spread 15.3)
-     - 172.8 to 183.1 (spread 10.3)
-     - 041
+     - 241.0 to 242.5 (spread 1.5)
+     - 172.8 to 175.3 (spread 2.5)
+     - 045
    * - Insertion through the hierarchy, late
-     - 553.3 (limit 595)
-     - 373.0
-     - 041
+     - 536.6 (limit 595)
+     - 364.6
+     - 045
    * - Skew through the hierarchy
-     - 80.7 (limit 100)
-     - 59.8
-     - 041
+     - 65.2 (limit 100)
+     - 52.5
+     - 045
 
 The partition's views assume a clock slew at the ``clk`` pin: their clock-to-output arcs are written at 48 ps (SS),
 43 ps (TT) and 41 ps (FF), and their setup and hold checks are tables on the pin's slew from 10 to 85 ps, timed with
@@ -295,9 +290,8 @@ registers. The partition's after the one rebudget are:
 Every input is driven by a BUFx4 and every output loads 1.5 fF. The rebudget moved the ``rp_`` input hold budget
 from 16 to 6 ps, so the partition pads its header bits itself. The Timmins-IOTLB budget record gives each group's
 worst flat slack in every instance before and after it. After it, flat timing meets every group in both modes
-(run 043, commit fc9ee7e, whose top was not signed off): setup at SS holds by 8.7 ps at worst, inside
-``u_partition2``, and hold at FF by 2.8 ps, in ``u_partition2`` on a path across the levels. In run 041 these were
-4.3 ps (``rp6_cpl_ready`` into the completion FIFO's clock gate of ``u_partition6``) and 5.1 ps.
+(run 045): setup at SS holds by 8.7 ps at worst, inside the partitions, and by 13.0 ps across the levels; hold at
+FF holds by 5.1 ps, in the top, and by 10.4 ps across the levels. In run 043 these were 8.7, 11.5, 5.7 and 2.8 ps.
 
 The top's own budgets, against which you drive and load its pins:
 

@@ -46,9 +46,9 @@ stages, 4 jobs for the partition's sign-off and 12 for the top's. Stages on one 
        budget record 0 s
 
 Steps 1 to 3 took 4 h 13 min (09:29:39 to 13:42:43; run 043: 4 h 40 min).
-The whole run took 5 h 43 min, against the aim of five hours. The critical path is the top's: 62 minutes of partition
-build and views, 94 of top build to GDS, 98 of ECO round and post-route stage, and 90 of sign-off, of which the
-routing check's two tiles (six windows each, from 14:16 to 15:12) were the last 56 minutes.
+The whole run took 5 h 43 min, against the aim of five hours. The critical path is the top's: 61 minutes of partition
+build and views, 94 of top build to GDS, 98 of ECO round and post-route stage, and 90 of sign-off, whose routing
+check ended last.
 
 Partition
 ---------
