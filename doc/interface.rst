@@ -244,13 +244,15 @@ when no enabled entry matches. If none matches, the clear slots still run and cl
 set by every fill of a page above 4 KB.
 
 The partition accepts an invalidation only after the previous one's ``inv_done``, when no clear sequence or context
-scan is running and every walk response that it has accepted has been written. While an invalidation waits on
-``inv_req``, the partition goes on taking walk responses for at most 15 cycles, and then holds ``walk_rsp_ready`` low
-until it has taken the invalidation, so a steady stream of responses cannot hold it off. ``inv_req_ready`` is high
-only while an invalidation is offered, for one cycle, and only in a cycle in which ``walk_rsp_ready`` is low, so a
-walk response and an invalidation never transfer at the same edge. An invalidation offered to a partition that has
-finished the previous one is taken within 16 cycles plus the time to write the responses already accepted, as long
-as ``rp_cpl_ready`` lets their completions leave.
+scan is running and every walk response that it has accepted has been written. Once an invalidation waiting on
+``inv_req`` can be taken by this rule, the partition goes on taking walk responses for at most 15 cycles, and then
+holds ``walk_rsp_ready`` low until it has taken the invalidation, so a steady stream of responses cannot hold it off.
+A context scan that starts during the wait runs first, and walk responses are taken while it runs; while the
+previous invalidation has not given ``inv_done``, walk responses are taken too. ``inv_req_ready`` is high only while
+an invalidation is offered, for one cycle, and only in a cycle in which ``walk_rsp_ready`` is low, so a walk response
+and an invalidation never transfer at the same edge. An invalidation offered to a partition that has finished the
+previous one and runs no context scan is taken within 16 cycles plus the time to write the responses already
+accepted, as long as ``rp_cpl_ready`` lets their completions leave.
 The last clear slot writes a FLUSH
 completion with the next marker id, behind the completion of every earlier slot. The first marker after reset is 1,
 so a FLUSH_DONE from before a reset could match it. The root port is reset with ``rst_n`` and must drop its markers,

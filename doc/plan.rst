@@ -171,8 +171,9 @@ The top broadcasts each invalidation on ``inv_req``. A global invalidation takes
 4 KB and cleared by a global invalidation. While it is set, a page-range invalidation scans all 256 sets and matches
 each line under its own page-size mask, because a large page can sit in any set. An invalidation starts only after
 every walk response accepted before it has been written, and only one clear sequence runs at a time. A waiting
-invalidation lets walk responses in for at most 15 cycles and then holds ``walk_rsp_ready`` low until it is taken,
-and ``inv_req_ready`` rises only while ``walk_rsp_ready`` is low, so that the two never transfer at one edge.
+invalidation, once it can be taken (no context scan or earlier invalidation running), lets walk responses in for at
+most 15 cycles and then holds ``walk_rsp_ready`` low until it is taken, and ``inv_req_ready`` rises only while
+``walk_rsp_ready`` is low, so that the two never transfer at one edge.
 
 The last clear slot writes a FLUSH marker to the completion FIFO behind the completion of every earlier slot.
 READ_ISSUED counts a read in the current epoch. The epoch flips when FLUSH_DONE for the marker is accepted, and the

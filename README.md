@@ -29,7 +29,7 @@ another run.
 
 | Change | Where | Test or check (seen failing before the change) |
 |---|---|---|
-| A waiting invalidation lets walk responses in for at most 15 cycles and then holds `walk_rsp_ready` low until it is taken; `inv_req_ready` rises only while an invalidation is offered and `walk_rsp_ready` is low, so a steady response stream can no longer hold an invalidation off without bound, and a walk response and an invalidation never transfer at one edge | `iotlb_inv_unit`, `iotlb_miss_queue` | partition `inv_starvation` (walk answers 1 to 2, 8 to 16 and 20 to 40 cycles after each request; taken within 38 cycles), partition `inv_same_edge` |
+| A waiting invalidation, once it can be taken (no context scan or earlier invalidation running), lets walk responses in for at most 15 cycles and then holds `walk_rsp_ready` low until it is taken; `inv_req_ready` rises only while an invalidation is offered and `walk_rsp_ready` is low, so a steady response stream can no longer hold an invalidation off without bound, and a walk response and an invalidation never transfer at one edge | `iotlb_inv_unit`, `iotlb_miss_queue` | partition `inv_starvation` (walk answers 1 to 2, 8 to 16 and 20 to 40 cycles after each request; taken within 38 cycles), partition `inv_same_edge` |
 | The router counts, for each port, the walk responses ahead of the last INVALIDATE, and the gatherer waits for those alone, so later responses no longer hold the offer back | `iotlb_rsp_router` | top `inv_starvation` (INVALIDATION_COMPLETE 39 to 75 cycles after the INVALIDATE) |
 | Every ready register is cleared from the reset one stage ahead of the logic behind it, so no transfer is taken at an edge at which that logic samples reset (`rpN_req_ready` and `iommu_rsp_ready` at the top, every ready at a partition's pins, `apb_pready` on the `pclk` side) | `iotlb_skid`, `iotlb_rp_interface`, `iotlb_inv_unit`, `iotlb_miss_queue`, `iotlb_apb_slave`, `iotlb_reset_sync` | partition `reset_ready`, top `reset_ready` |
 | The assertion `a_queued_range` allows PRQ_DEPTH + 1, since a context's count falls two cycles after the forward grant | `iotlb_prq_buffer` | partition `prq_credit_meet` (the assertion fired before) |
@@ -272,7 +272,8 @@ table, and `doc/protocol_models.rst` the models. The run records are in `runs/`,
   on it).
 - A partition that holds `walk_rsp_ready` low to take an invalidation holds the in-order router, and with it the
   walk responses, credits and INVALIDATEs of every port behind the head, for up to 16 cycles plus the time to write
-  the responses that it has accepted (38 cycles at most in the partition's `inv_starvation`).
+  the responses that it has accepted, once the invalidation can be taken (no context scan or earlier invalidation
+  running) (38 cycles at most in the partition's `inv_starvation`).
 - Mutants that survive the current benches: at the top, `iotlb_skid.sv:25` in partition 7's walk-request stage
   (`main_free` with `!main_valid` inverted, which makes the stage hold a request back while the arbiter's ready is
   low) and the control mutant `iotlb_inv_unit.sv:84` (the invalidation request register loaded while ready is low),
