@@ -81,7 +81,7 @@
       "+test=dr2",
       "+test=contexts+dr3 +watchdog_us=150",
       "+test=dr6+inv_starvation",
-      "+test=dr12",
+      "+test=dr12+walk_backlog",
       "+test=stress+walk_latency+walk_order +seed=5",
       "+test=partitions"
     ]

@@ -537,6 +537,12 @@ leaves after 11 edges or the TRANSLATION after 13. The wait falls on the issue a
 successive meetings at one partition's read port never delay the same side, and neither side waits more than one
 cycle there.
 
+A port's walk requests that wait behind a low ``iommu_req_ready`` fill five stages: two in the partition's
+walk-request pin stage, one in the port's stage of the arbiter and two in the arbiter's output stage; further walks
+wait in the miss queue. When ``iommu_req_ready`` rises while no other port uses the channel, those five WALK_REQUESTs
+leave one an edge, and every later one of that port follows the one before by two edges, since each port's stage of
+the arbiter takes one transfer every other cycle.
+
 APB registers
 -------------
 

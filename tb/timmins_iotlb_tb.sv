@@ -819,6 +819,7 @@ module timmins_iotlb_tb;
   `include "top_walk_latency.svh"
   `include "top_inv_starvation.svh"
   `include "top_walk_order.svh"
+  `include "top_walk_backlog.svh"
   `include "top_reset_ready.svh"
 
   // watchdog
@@ -850,6 +851,7 @@ module timmins_iotlb_tb;
       "walk_tags": test_walk_tags();
       "walk_latency": test_walk_latency();
       "walk_order": test_walk_order();
+      "walk_backlog": test_walk_backlog();
       "inv_starvation": test_inv_starvation();
       "reset_ready": test_reset_ready();
       default: fail($sformatf("unknown test %s", name));
