@@ -83,3 +83,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 046_trial_run/partition_final,iotlb_partition,"make signoff trial: base, ECO round and post-route stage final (cfe358e; the changes since release 1.0)",8.9,0,6.5,,0,5868.9,"step 1 at 10 threads; round killed once by the OOM killer and run again by hand; round +11.0 ps before routing, -60.5 ps routed, 453 LVT cells swapped to SLVT to +8.86 ps; sign-off --release FAIL: electrical (u_lookup/net9320, 85 loads, 344 ps at SS) and the stale reset_ready test; 24 checks passed, 43,141 placed cells, IR 0.60%"
 046_trial_run/top_base,timmins_iotlb,"make signoff trial step 2: top base to GDS with clock gates (82c3f42)",17.5,0,,,,,"hold +7.0 ps at global route; 48 clock gates; clk registers 43.9 ps apart at SS after the tree; trial sign-off without bench, mutants and DRC failed structure, equiv and rtl on a cloned tap buffer cut off by the chain trim (mended in 412b8da); ECO round killed by the OOM killer, not run again"
 046_trial_run/partition_split,iotlb_partition,"ECO round with the load split (578998e) and post-route stage with slew swaps (0804d68) on run 046's base",20.2,0,5.9,,,,"five nets split; routed +13.84 ps at SS on sign-off's extraction; 3 setup swaps and 1 slew swap; sign-off --only layout and timing checks: electrical, slack, equiv, lvs, drc, routing, clocks PASS (12 checks); not signed off in full"
+047_signoff_run/partition_final,iotlb_partition,"make signoff: base, ECO round and post-route stage final (45f6266, moved to b3be08b in step 1)",7.9,0,7.3,,0,,"sign-off --release SIGNOFF PASS (29 checks); IR 0.60%; 43,145 placed cells; 6 SLVT swaps"
+047_signoff_run/top_final,timmins_iotlb,"make signoff: base, ECO round eco and post-route stage final, one pass (b3be08b)",3.9,0,3.2,0,0,,"sign-off --release SIGNOFF FAIL: slack (shift mode, scan_en into u_apb_slave clock gates, -1.58 ns at SS) and record; 28 checks passed; IR 1.10%; 23,292 placed cells"
+047_signoff_run/flat,both,make flat-timing in make signoff (b3be08b),-6.7,0,1.1,,,,"flat FAIL: func SS setup -6.7 ps on rp1/rp5_cpl_ready into the completion FIFO clock gate; shift SS -1,583.6 ps on scan_en; partition pins spread 14.3 ps at SS; budget record and macro check not run"

@@ -18,7 +18,12 @@ both modes at SS and FF in all eight instances, and every own check passed, in 5
 below). The partition is 213.30 x 106.65 um (22,748 um2, 44,292 placed cells) and the top 933.12 x 300.24 um
 (280,160 um2, 27,771 placed cells).
 
-**The current commit is not signed off.** Since release 1.0 the RTL has been mended for four faults, the top's
+**The current commit is not signed off.** Run 047 (`runs/047_signoff_run.rst`) ran `make signoff` on these
+changes to its end: the partition gave SIGNOFF PASS under `--release` (setup +7.9 ps at SS, hold +7.3 ps at FF),
+the top SIGNOFF FAIL on `slack` in the shift mode (`scan_en` into the two `pclk` clock gates of the APB slave,
+-1.58 ns against the SDC's clk to pclk bound) and on `record`, and flat timing FAIL (functional setup -6.7 ps at SS
+on `rp1_cpl_ready` and `rp5_cpl_ready` into the completion FIFO's clock gate, and the same `scan_en` paths). The
+rest of this paragraph and the tables below are from before run 047. Since release 1.0 the RTL has been mended for four faults, the top's
 synthesis gates its registers, and the macro paths have a timing check of their own (see "Changes since release
 1.0"). No `make signoff` has yet run to its end on these changes: run 046, a trial on this machine, built both
 levels from them and stopped in step 3, with two faults of the flow found and mended since, neither mend yet through
@@ -256,6 +261,12 @@ table, and `doc/protocol_models.rst` the models. The run records are in `runs/`,
   of run 045; their other figures (resolved SDC slacks, reference registers, power straps, `pclk` spread and the
   trunk's slew at the partition pins) are from runs 041 and 043, each named with its run, and were not measured
   again on run 045's layouts.
+- Run 047: the top's shift-mode constraint for `scan_en` into the `pclk` clock gates needs its own bound (a trial
+  on run 047's layouts passed flat shift timing at SS with it, not yet through sign-off), and the top's repair needs
+  a setup margin on paths into the partitions (flat -6.7 ps where the top's own timing read +3.9 ps); the trunk's
+  partition pins spread 14.3 ps at SS after the round (1.5 ps in run 045).
+- Top mutant 17 (`iotlb_skid.sv:25`) is caught by the new `walk_backlog` test (run 048, and the top sign-off of
+  run 047: mutants 30 of 30); control mutant 95 still survives at the top.
 - The current commit is not signed off: no `make signoff` has run to its end on the changes since release 1.0.
   At 5 h 43 min, such a run fits in one session only when it starts in the session's first half hour, and nothing
   heavy may run beside it (CI, a top sign-off or a bench with mutants beside a detailed router ran the machine out
