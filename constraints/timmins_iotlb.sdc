@@ -128,3 +128,14 @@ set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $crossing_bound
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# Bound scan_en into the pclk clock gates in the shift mode
+# The shift mode times scan_en against clk with a tenth of the 10 ns shift period outside, and holds the scan flops'
+# SE pins. scan_en also reaches the test enables of the APB slave's clock gates, which pclk clocks, so the path is a
+# clk to pclk crossing, and the bound above would hold it to one functional period from the port's input delay,
+# which with the reference register's clock latency exceeds it alone. scan_en is held through the shift, so it keeps
+# the rest of the shift period, as in the flow's own constraint above. A netlist from before the scan swap has those
+# test enables tied low and no such path.
+if {$::timmins_mode eq "shift" && [llength $scan_flops]} {
+  set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk] [expr {0.9 * 10000}]
+}
