@@ -161,8 +161,13 @@ top-eco-round:
 # runs a first pass into the variant post, and when the flow's final report of that pass (extracted with the rules
 # that sign-off uses) shows any violation or negative setup slack (scripts/top_eco_open.py), a second pass into
 # final from post's extraction; otherwise post becomes final as it is (scripts/top_post_route.sh).
+# The stage also takes the round's hold buffers off rp1_cpl_ready and rp5_cpl_ready and gives rp3_cpl_ready's its SLVT
+# flavor. Flat timing of run 047 read those inputs into the completion FIFO's clock gate at -6.7, -6.5 and -0.3 ps of
+# setup at SS, with 16.6, 16.6 and 12.0 ps of hold at FF, where the round's BUFx2 takes 21 ps at SS and 10 ps at FF;
+# the top's own timing, which counts from its own registers' mean clock arrival (10 ps before that of all registers
+# at SS, 2 ps at FF), read them at +3.9 ps and up and added the buffers for its hold.
 TOP_POST_ROUTE = TOP_PARTITION_VARIANT=final TOP_ECO_HOLD_MARGIN=1.5 TOP_ECO_SLEW_MARGIN=20 TOP_ECO_REROUTE_ALL=1 \
-  TOP_ECO_TRUNK_BALANCE=0
+  TOP_ECO_TRUNK_BALANCE=0 TOP_ECO_UNHOLD_PORTS='rp1_cpl_ready rp5_cpl_ready' TOP_ECO_SLVT_HOLD_PORTS=rp3_cpl_ready
 top-eco-final:
 	scripts/top_post_route.sh build/timmins_iotlb eco post final $(TOP_POST_ROUTE)
 

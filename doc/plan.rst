@@ -383,6 +383,16 @@ of setup at SS on this path, and a clock shift about 1.4 ps, while an SLVT port 
 3 to 6 ps of setup for 1 to 2 ps of hold (run 026). The trunk is balanced first, and the last round swaps the port
 and hold buffers of the ``rp*_cpl_ready`` paths to SLVT rather than removing hold buffers.
 
+In the gated top the top's registers sit 10 ps before the mean over all registers at SS and 2 ps before it at FF
+(flat timing of run 047), so the top reads these inputs' setup about 10 ps better than flat timing does, and its
+hold about as flat timing does. The round's hold repair on the views put a BUFx2 (21 ps at SS, 10 ps at FF) on six
+of the eight ``rp*_cpl_ready`` inputs, and flat timing read ``rp1_cpl_ready`` and ``rp5_cpl_ready`` at -6.7 and
+-6.5 ps of setup at SS with 16.6 ps of hold at FF, and ``rp3_cpl_ready`` at -0.3 and 12.0 ps (run 047). The
+post-route stage therefore removes the round's hold buffers on ``rp1_cpl_ready`` and ``rp5_cpl_ready``
+(``TOP_ECO_UNHOLD_PORTS``) and gives the one on ``rp3_cpl_ready`` its SLVT flavor (``TOP_ECO_SLVT_HOLD_PORTS``). The
+ports are named from run 047's flat timing: the choice holds for a round that puts its hold buffers where that one
+did, and flat timing judges it.
+
 Top register clock across corners
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -178,6 +178,9 @@ TOP_ECO_REMOVE      ?=
 # (instance=master) that keep the cells' wires (doc/plan.rst, Top register clock across corners)
 TOP_ECO_CLOCK_FLAVOR ?=
 TOP_ECO_FLAVOR_SWAPS ?=
+# Root-port inputs whose hold buffers between port and partition pin are removed, or swapped to SLVT (top_eco.tcl)
+TOP_ECO_UNHOLD_PORTS ?=
+TOP_ECO_SLVT_HOLD_PORTS ?=
 # Nets to route again under a rule of triple spacing on M6 and M7 (see top_eco.tcl)
 TOP_ECO_REROUTE_NETS ?=
 # Balance the trunk's node drives on the extraction before the repair (1), see top_eco.tcl
@@ -207,6 +210,7 @@ top-eco:
 	  TOP_ECO_SWAPS='$(TOP_ECO_SWAPS)' TOP_ECO_REMOVE='$(TOP_ECO_REMOVE)' \
 	  TOP_ECO_CLOCK_FLAVOR='$(TOP_ECO_CLOCK_FLAVOR)' TOP_ECO_FLAVOR_SWAPS='$(TOP_ECO_FLAVOR_SWAPS)' \
 	  TOP_ECO_REROUTE_NETS='$(TOP_ECO_REROUTE_NETS)' TOP_ECO_TRUNK_BALANCE=$(TOP_ECO_TRUNK_BALANCE) \
+	  TOP_ECO_UNHOLD_PORTS='$(TOP_ECO_UNHOLD_PORTS)' TOP_ECO_SLVT_HOLD_PORTS='$(TOP_ECO_SLVT_HOLD_PORTS)' \
 	  TOP_ECO_TRUNK_MAX_PS=$(TOP_ECO_TRUNK_MAX_PS) TOP_ECO_TRUNK_HOLD=$(TOP_ECO_TRUNK_HOLD)
 	if [ "$(TOP_ECO_JUDGE_ONLY)" != 1 ]; then \
 	  $(TOP_ORFS) do-6_report do-gds && cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc; \

@@ -124,6 +124,60 @@ foreach pair [expr {[info exists ::env(TOP_ECO_FLAVOR_SWAPS)] ? $::env(TOP_ECO_F
   incr flavor_swaps
 }
 
+# Hold buffers on named root-port inputs
+# The round repairs hold on the partition's views, against the register nearest the mean clock arrival of the top's
+# own registers, while flat timing counts from all registers, most of them inside the partitions, and reads setup
+# on the rp*_cpl_ready inputs into the completion FIFO's clock gate worse than the views do (run 047: rp1_cpl_ready
+# +3.9 ps in the top's sign-off, -6.7 ps flat at SS, with 16.6 ps of flat hold at FF). The hold buffers that the
+# round put between each port of TOP_ECO_UNHOLD_PORTS and its partition pin are removed, and those on each port of
+# TOP_ECO_SLVT_HOLD_PORTS take their SLVT flavor, which keeps their wires. A listed port without such a buffer, as in
+# the post-route stage's second pass, is reported with a warning.
+proc top_eco_port_hold_buffers {block port} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    utl::error FLW 1139 "No connected port $port"
+  }
+  set net [$bterm getNet]
+  set found {}
+  while {$net ne "NULL"} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    if {[string match hold* [$inst getName]]} {
+      lappend found $inst
+    }
+    set output [$inst findITerm Y]
+    set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+  }
+  if {![llength $found]} {
+    utl::warn FLW 1140 "No hold buffer between port $port and its load"
+  }
+  return $found
+}
+foreach port [expr {[info exists ::env(TOP_ECO_SLVT_HOLD_PORTS)] ? $::env(TOP_ECO_SLVT_HOLD_PORTS) : ""}] {
+  foreach inst [top_eco_port_hold_buffers $block $port] {
+    regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {_ASAP7_75t_SL} master_name
+    if {$master_name eq [[$inst getMaster] getName]} {
+      continue
+    }
+    utl::info FLW 1141 "Hold buffer [$inst getName] on $port from [[$inst getMaster] getName] to $master_name"
+    top_eco_flavor_swap $inst $master_name
+    incr flavor_swaps
+  }
+}
+set port_unhold {}
+foreach port [expr {[info exists ::env(TOP_ECO_UNHOLD_PORTS)] ? $::env(TOP_ECO_UNHOLD_PORTS) : ""}] {
+  foreach inst [top_eco_port_hold_buffers $block $port] {
+    utl::info FLW 1142 "Hold buffer [$inst getName] ([[$inst getMaster] getName]) on $port to be removed"
+    lappend port_unhold [$inst getName]
+  }
+}
+
 # Note every cell, its master, place and status, and every net's pins
 set before {}
 foreach inst [$block getInsts] {
@@ -196,7 +250,7 @@ if {[llength $reroute_nets]} {
     utl::info FLW 1128 "Net $name: wires removed, rerouted under TOP_TAP_3S"
   }
 }
-set removed [expr {[info exists ::env(TOP_ECO_REMOVE)] ? $::env(TOP_ECO_REMOVE) : ""}]
+set removed [concat [expr {[info exists ::env(TOP_ECO_REMOVE)] ? $::env(TOP_ECO_REMOVE) : ""}] $port_unhold]
 if {[llength $removed]} {
   foreach name $removed {
     if {[$block findInst $name] eq "NULL"} {
