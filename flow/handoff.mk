@@ -127,8 +127,8 @@ handoff-views-check-bad:
 # Write the budget record from the flat runs before and after the rebudget
 BUDGET_BEFORE       ?= runs/019_budget_record.csv
 BUDGET_BEFORE_LABEL ?= run 019
-BUDGET_AFTER        ?= runs/045_budget_record.csv
-BUDGET_AFTER_LABEL  ?= run 045
+BUDGET_AFTER        ?= runs/049_budget_record.csv
+BUDGET_AFTER_LABEL  ?= run 049
 BUDGET_OUT          ?= doc/budget_record.rst
 budget-record:
 	python3 scripts/budget_record.py --before $(BUDGET_BEFORE) --before-label "$(BUDGET_BEFORE_LABEL)" \

@@ -7,7 +7,7 @@ PYTHON_EXE ?= python3
 FLOORPLAN_TOP_ODB       ?= $(PICTURE_ROOT)/build/timmins_iotlb/results/asap7/timmins_iotlb/final/6_final.odb
 FLOORPLAN_PARTITION_ODB ?= $(PICTURE_ROOT)/build/iotlb_partition/results/asap7/iotlb_partition/final/6_final.odb
 FLOORPLAN_PNG           ?= $(PICTURE_ROOT)/runs/floorplan.png
-FLOORPLAN_TITLE         ?= Timmins-IOTLB floorplan, both levels after make signoff (run 045, release 1.0)
+FLOORPLAN_TITLE         ?= Timmins-IOTLB floorplan, both levels after run 049 (make signoff stages on run 047)
 
 FLOORPLAN_PICTURE = $(PYTHON_EXE) $(PICTURE_ROOT)/scripts/floorplan_picture.py
 

@@ -86,3 +86,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 047_signoff_run/partition_final,iotlb_partition,"make signoff: base, ECO round and post-route stage final (45f6266, moved to b3be08b in step 1)",7.9,0,7.3,,0,,"sign-off --release SIGNOFF PASS (29 checks); IR 0.60%; 43,145 placed cells; 6 SLVT swaps"
 047_signoff_run/top_final,timmins_iotlb,"make signoff: base, ECO round eco and post-route stage final, one pass (b3be08b)",3.9,0,3.2,0,0,,"sign-off --release SIGNOFF FAIL: slack (shift mode, scan_en into u_apb_slave clock gates, -1.58 ns at SS) and record; 28 checks passed; IR 1.10%; 23,292 placed cells"
 047_signoff_run/flat,both,make flat-timing in make signoff (b3be08b),-6.7,0,1.1,,,,"flat FAIL: func SS setup -6.7 ps on rp1/rp5_cpl_ready into the completion FIFO clock gate; shift SS -1,583.6 ps on scan_en; partition pins spread 14.3 ps at SS; budget record and macro check not run"
+049_signoff_stages/top_final,timmins_iotlb,"post-route stage final on run 047's round eco, hold buffers off rp1/rp5_cpl_ready and rp3's to SLVT (3d91fb3), one pass",13.7,0,2.9,0,0,3233,"sign-off --release SIGNOFF PASS (30 checks); IR 1.10%; 23,290 placed cells; mutants 28 of 30 (two equivalence proofs stopped by the out-of-memory killer)"
+049_signoff_stages/flat,both,make flat-timing on run 047's partition and run 049's top (3d91fb3),4.2,0,1.1,,,,"flat PASS both modes, SS and FF, eight instances; rp3_cpl_ready +4.2 ps at SS; partition pins spread 14.2 ps at SS; budget record met; macro path check FAIL (setup estimate -6.4 ps at SS into the SRAMs)"

@@ -18,16 +18,16 @@ timmins_iotlb,bench_hit_latency_cycles,4
 timmins_iotlb,bench_port_requests_per_cycle,1
 timmins_iotlb,bench_traffic_end_ns,10514
 timmins_iotlb,bench_traffic_start_ns,5927
-timmins_iotlb,cell_area_um2,3615.84
+timmins_iotlb,cell_area_um2,3232.71
 timmins_iotlb,core_area_um2,279591
 timmins_iotlb,die_area_um2,280160
-timmins_iotlb,excepted_endpoints,812
-timmins_iotlb,exceptions,10
-timmins_iotlb,hold_slack_ns,0.001435
-timmins_iotlb,max_delays_ns,1.111
+timmins_iotlb,excepted_endpoints,830
+timmins_iotlb,exceptions,11
+timmins_iotlb,hold_slack_ns,0.002942
+timmins_iotlb,max_delays_ns,10.111
 timmins_iotlb,period_ns,1.111
-timmins_iotlb,power_mw,577.64
-timmins_iotlb,setup_slack_ns,0.010562
-timmins_iotlb,synth_cells,18606
-timmins_iotlb,timed_endpoints,20250
+timmins_iotlb,power_mw,574.928
+timmins_iotlb,setup_slack_ns,0.013749
+timmins_iotlb,synth_cells,11571
+timmins_iotlb,timed_endpoints,20456
 timmins_iotlb,wire_length_um,915936

@@ -7,7 +7,7 @@ outstanding reads by epoch. The top level, `timmins_iotlb`, places the partition
 mirrored) around a spine that holds the walk arbiter, the in-order IOMMU response router, the invalidation
 gatherer and the APB4 register block. It is built in ASAP7 at 900 MHz with OpenROAD-flow-scripts.
 
-![Floorplan of both levels after make signoff (run 045, release 1.0): the eight partitions with their SRAM rows and root-port bands, the spine's units, the clock trunk and the east column (make floorplan-picture)](runs/floorplan.png)
+![Floorplan of both levels after run 049 (run 047's layouts with the top's new post-route stage): the eight partitions with their SRAM rows and root-port bands, the spine's units, the clock trunk and the east column (make floorplan-picture)](runs/floorplan.png)
 
 `make signoff` builds both levels from a clean checkout: each level to GDS in the variant `base`, then one ECO
 round into the variant `final`, each round followed by a post-route stage on its own extraction (the top's repairs
@@ -18,17 +18,18 @@ both modes at SS and FF in all eight instances, and every own check passed, in 5
 below). The partition is 213.30 x 106.65 um (22,748 um2, 44,292 placed cells) and the top 933.12 x 300.24 um
 (280,160 um2, 27,771 placed cells).
 
-**The current commit is not signed off.** Run 047 (`runs/047_signoff_run.rst`) ran `make signoff` on these
-changes to its end: the partition gave SIGNOFF PASS under `--release` (setup +7.9 ps at SS, hold +7.3 ps at FF),
-the top SIGNOFF FAIL on `slack` in the shift mode (`scan_en` into the two `pclk` clock gates of the APB slave,
--1.58 ns against the SDC's clk to pclk bound) and on `record`, and flat timing FAIL (functional setup -6.7 ps at SS
-on `rp1_cpl_ready` and `rp5_cpl_ready` into the completion FIFO's clock gate, and the same `scan_en` paths). The
-rest of this paragraph and the tables below are from before run 047. Since release 1.0 the RTL has been mended for four faults, the top's
-synthesis gates its registers, and the macro paths have a timing check of their own (see "Changes since release
-1.0"). No `make signoff` has yet run to its end on these changes: run 046, a trial on this machine, built both
-levels from them and stopped in step 3, with two faults of the flow found and mended since, neither mend yet through
-a routed sign-off (see "Run 046"). Every figure in the tables below is release 1.0's (run 045) unless its row names
-another run.
+**Status: both levels give SIGNOFF PASS under `--release` (the partition in run 047, the top in run 049) and flat timing passes; the macro path check fails.** Run 049 (`runs/049_signoff_stages.rst`) took run 047's build of the changes since release
+1.0 (`runs/047_signoff_run.rst`: partition SIGNOFF PASS under `--release`, setup +7.9 ps at SS, hold +7.3 ps at
+FF) and ran again the stages that the two later mends touch: the top's SDC bounds `scan_en` into the APB slave's
+`pclk` clock gates by the rest of the shift period in the shift mode, and the top's post-route stage takes the
+round's hold buffers off `rp1_cpl_ready` and `rp5_cpl_ready` and gives `rp3_cpl_ready`'s its SLVT flavor (design
+plan, Root-port hold at the top). The top then gave SIGNOFF PASS under `--release` (30 checks passed: setup +13.7 ps at SS, hold +2.9 ps at FF, shift-mode setup +277.5 ps at SS, IR drop 1.10%, 0 DRC, 0 routing violations); flat timing passed in both modes at SS and FF
+in all eight instances (setup +4.2 ps at SS, hold +1.1 ps at FF), with the budget record of the one rebudget. The
+macro path check fails: its estimate of setup into the SRAMs at SS, with the kit's spread in place of the SDC's
+10%, is -6.4 ps (see "Open items"). No `make signoff` has run from a clean clone of the current commit; run 049's
+inputs are the same in effect (the new SDC bound applies only in the shift mode, on a scan-inserted netlist). Every
+figure in the tables below is run 049's or, for the partition, run 047's where its row says so, or release 1.0's
+(run 045) where its row names that run.
 
 ## Changes since release 1.0
 
@@ -42,33 +43,36 @@ another run.
 | The tree step's chain trim keeps every load of a chain's end, and stops on a cell input without a net | `flow/scripts/top_post_cts.tcl` | run 046: 1 open input before, 0 after, on the same placement |
 | The partition's ECO round splits the loads of nets of 64 loads or more whose slew is above its repair margin between two new buffers before the slew repair, and its post-route stage gives an SLVT driver to nets within 3% of the slew limit | `flow/scripts/partition_eco.tcl`, `partition_vt_swap.tcl` | run 046: sign-off's `electrical` failed on such nets before (344 ps, then 321.4 ps) and passes after |
 | Macro paths timed at SS and FF with a derate from the kit's own spread, figures marked as estimates | `make check-macro-timing` (last stage of `make signoff`) | `make check-macro-timing-bad` fails on four damaged inputs |
+| In the shift mode, `scan_en` into the APB slave's `pclk` clock gates is bounded by the rest of the 10 ns shift period, not by the clk to pclk crossing bound of one functional period | `constraints/timmins_iotlb.sdc` | run 047: the top's sign-off `slack` failed at -1.58 ns at SS in the shift mode; passes in run 049 |
+| The top's post-route stage removes the round's hold buffers on `rp1_cpl_ready` and `rp5_cpl_ready` and gives `rp3_cpl_ready`'s its SLVT flavor (`TOP_ECO_UNHOLD_PORTS`, `TOP_ECO_SLVT_HOLD_PORTS`) | `flow/scripts/top_eco.tcl`, `Makefile` | run 047: flat setup -6.7 ps at SS on `rp1_cpl_ready`; run 049: flat timing passes (+4.2 ps) |
 
 ## Targets and results
 
-Figures from run 045, the clean `make signoff` of release 1.0 (both levels' `final` layouts).
+Figures from run 049 (the top's post-route stage and step 4 of `make signoff` on run 047's build), with the
+partition's own sign-off from run 047; a row that names another run gives that run's figure.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Hit latency at most 5 cycles | 4 cycles (both benches) | 045 (sign-off `bench`) |
-| At least 1.0 request per cycle per port | 1.0 (both benches) | 045 (sign-off `bench`) |
-| 900 MHz, setup at SS with 5% OCV and 33 ps | partition +8.8 ps (sign-off); top +22.3 ps (sign-off on the partition's views); flat +8.7 ps (inside the partitions), +13.0 ps across the levels, all instances and modes | 045 |
-| Hold at every corner | partition +7.0 ps at FF against the rebudgeted 6 ps (sign-off); top +5.1 ps at FF (sign-off on the views); flat +5.1 ps at FF (top), +10.4 ps across the levels, all instances and modes | 045 |
-| Macro paths (typical-only SRAM and register-file views) at SS and FF | Estimates only. Sign-off derates the views 0.90 and 1.10 on their delay arcs alone; `make check-macro-timing` times every path from or to a macro with the kit's own buffer and inverter spread (delays 1.178 to 1.493 at SS and 0.676 to 0.870 at FF, setup checks x1.493, hold checks x0.870). It has not yet run on a routed partition: at global placement (run of the check's own trial, estimated wires, ideal clocks, before hold repair) it gave setup +78.7 ps at SS and hold -5.0 ps at FF | - |
-| Slew at most 320 ps | no pin over at either level (sign-off `electrical`) | 045 |
-| Routing clean under the kit's rules | both levels: 0 violations in sign-off's `routing`, 0 DRC markers (`drc`; at the top the deck ran on 583 of the die's 2,914 windows, and markers in 17 rules that stock blocks break too are not judged by sign-off) | 045 |
-| Partition start utilization 53% | 52.8% at placement (floorplan check), 55.2% after its ECO round | 045 |
-| Plain channels at most 12 um | 9.948 to 9.996 um (`make check-channels`) | 045 |
-| SLVT at most 28% of cells at each level | partition 0.6%, top 24.7% (`make check-slvt`) | 045 |
-| Partition clock insertion 350 ps and skew 80 ps (aims 320 and 60) | 303.0 ps and 60.7 ps at SS (`make check-levels`); the 60 ps aim is missed by 0.7 ps | 045 |
-| 595 ps insertion and 100 ps skew through the hierarchy | 536.6 ps and 65.2 ps at SS, flat (`make flat-timing`); 364.6 and 52.5 ps at FF | 045 |
-| Top trunk: partition clock pins within 20 ps (aim 10), at most 275 ps | 241.0 to 242.5 ps at SS (spread 1.5 ps), 172.8 to 175.3 ps at FF (2.5 ps), flat | 045 |
-| Static IR drop: 1% in the partition, 2% in the top's grid | partition 0.62%; top 1.10% | 045 |
-| Partition outline at most 22,750 um2, top at most 280,200 um2 | 22,748 um2 and 280,160 um2 (sign-off goals) | 045 |
-| Flat timing in both modes for all eight instances after one rebudget | PASS (`RESULT: PASS`), setup +8.7 ps at SS, hold +5.1 ps at FF | 019 (before) and 045 (after) |
+| Hit latency at most 5 cycles | 4 cycles (both benches) | 047 (partition), 049 (top) |
+| At least 1.0 request per cycle per port | 1.0 (both benches) | 047 (partition), 049 (top) |
+| 900 MHz, setup at SS with 5% OCV and 33 ps | partition +7.9 ps (sign-off); top +13.7 ps (sign-off on the partition's views); flat +4.2 ps (worst, `rp3_cpl_ready` across the levels; the eight instances +4.2 to +7.9 ps, the lower ones on `rp_cpl_ready` paths), top +66.5 ps, all instances and modes | 047 (partition), 049 |
+| Hold at every corner | partition +7.3 ps at FF against the rebudgeted 6 ps (sign-off); top +2.9 ps at FF (sign-off on the views); flat +1.1 ps at FF (top), +3.6 ps across the levels, all instances and modes | 047 (partition), 049 |
+| Macro paths (typical-only SRAM and register-file views) at SS and FF | Estimates only, and setup into the SRAMs misses. Sign-off derates the views 0.90 and 1.10 on their delay arcs alone; `make check-macro-timing` times every path from or to a macro with the kit's own buffer and inverter spread (delays 1.178 to 1.493 at SS and 0.676 to 0.870 at FF, setup checks x1.493, hold checks x0.870): setup at SS **-6.4 ps** into the SRAMs and +33.2 ps out of them (+18.3 and +118.8 ps under the SDC's 10%), hold at FF +13.8 ps into and +105.0 ps out of them; the check fails | 049 (on run 047's partition) |
+| Slew at most 320 ps | no pin over at either level (sign-off `electrical`) | 047 (partition), 049 (top) |
+| Routing clean under the kit's rules | both levels: 0 violations in sign-off's `routing`, 0 DRC markers (`drc`; at the top the deck runs on a sample of the die's windows, and markers in rules that stock blocks break too are not judged by sign-off) | 047 (partition), 049 (top) |
+| Partition start utilization 53% | 52.8% at placement (floorplan check, run 045), 54.8% after its ECO round | 047 |
+| Plain channels at most 12 um | 9.948 to 9.996 um (`make check-channels`) | 049 |
+| SLVT at most 28% of cells at each level | partition 0.6%, top 11.3% (`make check-slvt`) | 049 |
+| Partition clock insertion 350 ps and skew 80 ps (aims 320 and 60) | 301.2 ps and 59.4 ps at SS (`make check-levels`) | 049 (on run 047's partition) |
+| 595 ps insertion and 100 ps skew through the hierarchy | 536.5 ps and 84.2 ps at SS, flat (`make flat-timing`); 355.1 and 55.8 ps at FF | 049 |
+| Top trunk: partition clock pins within 20 ps (aim 10), at most 275 ps | 232.0 to 246.2 ps at SS (spread 14.2 ps, the aim missed), 165.4 to 178.3 ps at FF (12.8 ps), flat | 049 |
+| Static IR drop: 1% in the partition, 2% in the top's grid | partition 0.60%; top 1.10% | 047 (partition), 049 |
+| Partition outline at most 22,750 um2, top at most 280,200 um2 | 22,748 um2 and 280,160 um2 (sign-off goals) | 047, 049 |
+| Flat timing in both modes for all eight instances after one rebudget | PASS (`RESULT: PASS`), setup +4.2 ps at SS, hold +1.1 ps at FF; budget record `doc/budget_record.rst` | 019 (before) and 049 (after) |
 
 The specification estimates the partition at about 25,000 placed cells and the top at about 13,000. The measured
-sizes are 44,292 placed cells for the partition at `CONTEXTS` = 16 (40,157 synthesized) and 27,771 placed cells for the
-top (run 045). The plan gives the measured sizes. `CONTEXTS` is 16, the smallest value the specification allows;
+sizes are 43,145 placed cells for the partition at `CONTEXTS` = 16 (run 047) and 23,290 placed cells for the top
+(run 049; 27,771 in run 045, before the top's synthesis gated its registers). The plan gives the measured sizes. `CONTEXTS` is 16, the smallest value the specification allows;
 the partition synthesizes to 40,793 cells at 16, 49,656 at 32 and 70,431 at 64 (run 001), and about 32,000 cells
 do not depend on it.
 
@@ -77,14 +81,14 @@ Verification results:
 | Check | Partition | Top |
 |---|---|---|
 | `signoff run --only lock,design,bench,coverage,mutants` (CI) | PASS on cc2b5fd: lines 99.7%, branches 99.1%, mutants 29 of 30 (96.7%), control mutants 20 of 20 | PASS on cc2b5fd: lines 98.9%, branches 97.9%, mutants 29 of 30 (96.7%), control mutants 19 of 20 (see "Open items"); release 1.0: mutants and control mutants 100% (run 045) |
-| Full `signoff run --release` | SIGNOFF PASS, 29 checks passed (run 045) | SIGNOFF PASS, 30 checks passed (run 045) |
+| Full `signoff run --release` | SIGNOFF PASS, 29 checks passed (run 047) | SIGNOFF PASS, 30 checks passed (run 049) |
 | `signoff run --early` (CI) | PARTIAL with nothing failed, at global placement | PARTIAL with nothing failed, on the synthesized top |
 | Murphi models (`make model`) | message and pipeline models pass, five negative copies fail | |
-| Four-state reset simulation (`make reset-x`) | pass (run 045) | pass (run 045) |
-| Scan shift through every chain (`make scan-shift`, `make top-scan-check`) | pass, 8 chains of 844 and 845 flops (run 045) | pass, 3 chains, 3,479 scan flops, the longest 1,694 (run 045) |
-| Flat timing (`make flat-timing`) | PASS in both modes at SS and FF, all eight instances (run 045) | |
-| Hand-off views (`make handoff handoff-check`) | built on `final`, both resolved SDCs load in plain sta (run 045) | built on `final`, both resolved SDCs load in plain sta (run 045) |
-| Hand-off LEF and Liberty (`make handoff-views-check`, `-bad`) | PASS on `final` (run 045): 702 port bits, 299 delay arcs, fast over slow at most 0.62, timed from each Liberty with zero port delays (setup 255.1, 463.3, 576.4 ps at SS, TT, FF); five damaged copies fail | PASS on `final` (run 045): 2,571 port bits, 735 delay arcs, fast over slow at most 0.73; with zero port delays setup -443.4 ps at SS on `scan_en` and hold -183.9 ps on `scan_in[34]`, figures that only show the block timed, since the SDC's budgets give those ports delays against the clock inside the block |
+| Four-state reset simulation (`make reset-x`) | pass (run 047) | pass (run 047) |
+| Scan shift through every chain (`make scan-shift`, `make top-scan-check`) | pass (run 047) | pass, 3 chains, 6,856 shift cycles (run 049) |
+| Flat timing (`make flat-timing`) | PASS in both modes at SS and FF, all eight instances (run 049) | |
+| Hand-off views (`make handoff handoff-check`) | built on `final`, both resolved SDCs load in plain sta (run 049) | built on `final`, both resolved SDCs load in plain sta (run 049) |
+| Hand-off LEF and Liberty (`make handoff-views-check`, `-bad`) | PASS on `final` (run 049): 702 port bits, 299 delay arcs, fast over slow at most 0.60, timed from each Liberty with zero port delays (setup 305.8, 527.4, 634.3 ps at SS, TT, FF); five damaged copies fail (run 045) | PASS on `final` (run 049): 2,571 port bits, 735 delay arcs, fast over slow at most 0.73; with zero port delays setup -528.7 ps and hold -194.7 ps at SS, figures that only show the block timed, since the SDC's budgets give those ports delays against the clock inside the block |
 
 ## Release 1.0
 
@@ -178,12 +182,12 @@ either level's ECO round about 18 GB, so CI and any sign-off of the top must not
 | `make partition-abstract` | The partition's LEF and one Liberty file a corner, each written in a session of its own, with the check arcs timed again with the derates on the clock pin's slew |
 | `make handoff`, `make handoff-check` | The hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty a corner, netlist, SPEF, one resolved SDC a mode), and each SDC loaded in a plain sta session |
 | `make handoff-views-check` | Each level's LEF abstract read in OpenROAD and its Liberty of each corner in sta: outline, class, pins and directions against the netlist, supply pins, clock-to-output arcs on every output not driven by a tie cell, setup and hold arcs, each corner at least 5% faster than the next slower on every delay arc, and the level timed as a block from each corner's Liberty alone (`tests/handoff/check_views.py`) |
-| `make budget-record` | `doc/budget_record.rst` from the flat runs' records (runs 019 and 045) |
+| `make budget-record` | `doc/budget_record.rst` from the flat runs' records (runs 019 and 049) |
 | `make floorplan-picture` | `runs/floorplan.png` from both levels' final databases |
 | `make partition-eco` | The ECO round on the routed partition, in a flow variant of its own (`make signoff` runs `PARTITION_VARIANT=final PARTITION_ECO_FROM=base`), against the project's SDC, with sign-off's extraction of the layout before when given (`PARTITION_ECO_PARASITICS`) |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | The top's stages, each from the database of the stage before, on the views of the partition's variant `TOP_PARTITION_VARIANT` (`make signoff` passes `base`) |
-| `make top-eco` | An ECO round on the routed top in a variant of its own: the trunk's node drives balanced on the extraction (`TOP_ECO_TRUNK_BALANCE`), flavor swaps that keep wires (`TOP_ECO_CLOCK_FLAVOR`, `TOP_ECO_FLAVOR_SWAPS`), named cell swaps (`TOP_ECO_SWAPS`), nets routed again under a wider spacing (`TOP_ECO_REROUTE_NETS`), slew and hold repair, then routing of every signal net or of the changed nets only (`TOP_ECO_REROUTE_ALL`), with the trunk's kept nets held as special nets through the detailed router (`TOP_ECO_TRUNK_HOLD`, `flow/scripts/net_hold.tcl`); `make top-eco-round` is the round of `make signoff` |
-| `make top-eco-final` | The top's post-route stage of `make signoff`: a pass of `make top-eco` from `eco` into `post` with every signal net routed again; when the flow's final report of `post` shows a violation or negative setup slack (`scripts/top_eco_open.py`), a second pass from `post` into `final`, otherwise `post` copied to `final` (`scripts/top_post_route.sh`) |
+| `make top-eco` | An ECO round on the routed top in a variant of its own: the trunk's node drives balanced on the extraction (`TOP_ECO_TRUNK_BALANCE`), flavor swaps that keep wires (`TOP_ECO_CLOCK_FLAVOR`, `TOP_ECO_FLAVOR_SWAPS`), named cell swaps (`TOP_ECO_SWAPS`), hold buffers between named ports and their loads removed or swapped to SLVT (`TOP_ECO_UNHOLD_PORTS`, `TOP_ECO_SLVT_HOLD_PORTS`), nets routed again under a wider spacing (`TOP_ECO_REROUTE_NETS`), slew and hold repair, then routing of every signal net or of the changed nets only (`TOP_ECO_REROUTE_ALL`), with the trunk's kept nets held as special nets through the detailed router (`TOP_ECO_TRUNK_HOLD`, `flow/scripts/net_hold.tcl`); `make top-eco-round` is the round of `make signoff` |
+| `make top-eco-final` | The top's post-route stage of `make signoff`: a pass of `make top-eco` from `eco` into `post` with every signal net routed again, the round's hold buffers on `rp1_cpl_ready` and `rp5_cpl_ready` removed and `rp3_cpl_ready`'s swapped to SLVT; when the flow's final report of `post` shows a violation or negative setup slack (`scripts/top_eco_open.py`), a second pass from `post` into `final`, otherwise `post` copied to `final` (`scripts/top_post_route.sh`) |
 | `make partition-eco-final` | The partition's post-route stage: on sign-off's extraction of the routed round (`PARTITION_ECO_PARASITICS`), LVT cells on each setup path under `PARTITION_VT_SETUP_MARGIN` (5 ps), or under `PARTITION_VT_PORT_MARGIN` (20 ps) for a path from an input or to an output port, swapped to their SLVT twins, which have the same pins and obstructions, where the cell's hold slack is at least `PARTITION_VT_HOLD_FLOOR` (20 ps), and the driver of every net within `PARTITION_VT_SLEW_MARGIN` (3%) of the slew limit swapped the same way; no wire changes, and with nothing to swap nothing is written |
 | `make signoff` | Both levels from a clean checkout: each level to GDS in the variant `base` and one ECO round into the variant `final` (the top's round writes `eco` and its post-route stage `final`; the partition's post-route stage rewrites `final` only when it swaps a cell), the top built on the partition's `base` views and repaired on its `final` views, both sign-off runs with `--release`, the hand-off views, the own checks, flat timing and the budget record, in four steps with independent stages side by side; each stage's wall time goes to `build/stage_times.csv` |
 | `make check-levels` | Channel widths, SLVT share at each level, partition clock insertion and skew, utilization |
@@ -235,7 +239,8 @@ table, and `doc/protocol_models.rst` the models. The run records are in `runs/`,
 - The partition's clock skew is 60.7 ps at SS against the plan's aim of 60 ps (limit 80) in run 045 (61.4 ps in run
   043, 60.9 ps in run 041).
 - Flat setup across the levels on `rp_cpl_ready` into the completion FIFO's clock gate has been the thinnest path:
-  -1.8 ps in run 039 at 38dbf74, +4.3 ps in run 041, +13.0 ps in run 045. Flat hold at FF across the levels was 2.8
+  -1.8 ps in run 039 at 38dbf74, +4.3 ps in run 041, +13.0 ps in run 045, -6.7 ps in run 047 and +4.2 ps in run
+  049 (`rp3_cpl_ready`, with the post-route stage's hold-buffer change). Flat hold at FF across the levels was 2.8
   ps in run 043, on `rp2_cpl_ready` into `u_partition2`'s completion FIFO, whose clock pin the trunk reached last,
   and is 10.4 ps in run 045 with the trunk's pins within 1.5 ps. Two buffers on that path are cells that the
   partition's post-route stage swaps to SLVT for setup; its 20 ps hold floor is measured in the partition's own
@@ -261,23 +266,32 @@ table, and `doc/protocol_models.rst` the models. The run records are in `runs/`,
   of run 045; their other figures (resolved SDC slacks, reference registers, power straps, `pclk` spread and the
   trunk's slew at the partition pins) are from runs 041 and 043, each named with its run, and were not measured
   again on run 045's layouts.
-- Run 047: the top's shift-mode constraint for `scan_en` into the `pclk` clock gates needs its own bound (a trial
-  on run 047's layouts passed flat shift timing at SS with it, not yet through sign-off), and the top's repair needs
-  a setup margin on paths into the partitions (flat -6.7 ps where the top's own timing read +3.9 ps); the trunk's
-  partition pins spread 14.3 ps at SS after the round (1.5 ps in run 045).
+- Run 049 is not a clean run: it ran the top's post-route stage and step 4 on a copy of run 047's build. The top's
+  post-route stage names the `rp*_cpl_ready` ports whose hold buffers it removes or swaps from run 047's flat
+  timing; a round that places its hold buffers elsewhere, as a reroute that does not repeat could, needs the list
+  read again from flat timing. The top reads these inputs' setup about 10 ps better than flat timing does, because
+  its registers sit 10 ps before the mean over all registers at SS (2 ps at FF), and it repairs on that view.
+- In run 049's top sign-off, mutants 18 and 19, which run 047's sign-off proved equivalent, count as survivors (28 of
+  30 caught): the kernel's out-of-memory killer stopped their proofs, with flat timing and a record run beside the
+  sign-off.
+- The trunk's partition pins spread 14.2 ps at SS and 12.8 ps at FF in run 049's flat timing (aim 10, limit 20): the
+  round's drive balance chose a spread of 7.2 ps on the extraction before its reroute. A balance by the nodes'
+  flavors alone, which keeps their wires, was tried on run 047's layouts and left out, since it moved the flat
+  reference register and cost the east ports' setup (see run 049's record).
+- The macro path check fails: with the kit's spread on the typical-only views (setup checks x1.493), setup into the
+  SRAMs at SS is estimated at -6.4 ps (`u_lookup/l2_set[0]` into a tag SRAM's `ce_in`, run 049 on run 047's
+  partition), against +18.3 ps under the SDC's 10%; from the SRAMs +33.2 ps; hold at FF +13.8 ps into and +105.0 ps
+  out of them. These are estimates; `make signoff` ends with status 2 at this, its last stage.
 - Top mutant 17 (`iotlb_skid.sv:25`) is caught by the new `walk_backlog` test (run 048, and the top sign-off of
   run 047: mutants 30 of 30); control mutant 95 still survives at the top.
-- The current commit is not signed off: no `make signoff` has run to its end on the changes since release 1.0.
-  At 5 h 43 min, such a run fits in one session only when it starts in the session's first half hour, and nothing
+- No `make signoff` from a clean clone has run to its end on the changes since release 1.0 (run 047 ran its end on
+  an earlier commit, run 049 its later stages). At 5 h 43 min, such a run fits in one session only when it starts in the session's first half hour, and nothing
   heavy may run beside it (CI, a top sign-off or a bench with mutants beside a detailed router ran the machine out
   of memory in runs 044 and 046).
-- The gated top has been routed once (run 046, on the partition's `base` views) and has not been through an ECO
-  round, the post-route stage or sign-off. After its tree the top's `clk` registers lay 624.9 to 668.7 ps at SS
-  (43.9 ps apart, against 16.2 ps for the ungated top on stand-in views), and repair added 3,034 hold buffers. The
-  mended chain trim was tried on the tree step only: on that tree's netlist sign-off's `structure`, `equiv` and
-  `rtl` pass, `rtl` with two compare points (`u_arbiter.u_out_stage.skid_data[2]`, `u_req_midway.skid_data[2]`)
-  resting on 20,000 random cycles rather than a proof; on the routed tree with the cut-off clock they were
-  undecided.
+- The gated top's tree step was tried with the mended chain trim on the tree step only before run 047: on that
+  tree's netlist sign-off's `structure`, `equiv` and `rtl` passed, `rtl` with two compare points
+  (`u_arbiter.u_out_stage.skid_data[2]`, `u_req_midway.skid_data[2]`) resting on 20,000 random cycles rather than a
+  proof. Run 049's top sign-off judges the routed gated top itself (see "Status").
 - The partition ECO round's load split and the post-route stage's slew swaps were tried on run 046's `base` only,
   and that round was not signed off in full (no bench, coverage, mutants, gate simulation, crossings, IR or power
   on it).
@@ -297,9 +311,8 @@ table, and `doc/protocol_models.rst` the models. The run records are in `runs/`,
 - With `apb_pready` cleared one stage early, an access that would have completed at the fourth `pclk` edge after
   `presetn` falls gets no PREADY. A requester that is not reset with `presetn` and holds the access through it can
   see it performed twice, as one still crossing at `presetn` already could (Timmins-IOTLB interface, Resets).
-- The macro path check (`make check-macro-timing`) has not run on a routed partition. At global placement it gave
-  setup +78.7 ps at SS and hold -5.0 ps at FF, the latter before hold repair. Its FF hold check factor (0.870) makes
-  the macros' hold requirement smaller than the typical view's, and only its delay factor (0.676) makes it harsher.
+- The macro path check's FF hold check factor (0.870) makes the macros' hold requirement smaller than the typical
+  view's, and only its delay factor (0.676) makes it harsher.
 - The top's Liberty carries setup arcs on `scan_en` that were written at the functional clock (about 1.5 ns at SS);
   in the functional mode the SDC holds `scan_en` by case analysis, and in the shift mode it is timed at the shift
   period, so an integrator must not time it at the functional clock.
