@@ -18,18 +18,20 @@ both modes at SS and FF in all eight instances, and every own check passed, in 5
 below). The partition is 213.30 x 106.65 um (22,748 um2, 44,292 placed cells) and the top 933.12 x 300.24 um
 (280,160 um2, 27,771 placed cells).
 
-**Status: both levels give SIGNOFF PASS under `--release` (the partition in run 047, the top in run 049) and flat timing passes; the macro path check fails.** Run 049 (`runs/049_signoff_stages.rst`) took run 047's build of the changes since release
-1.0 (`runs/047_signoff_run.rst`: partition SIGNOFF PASS under `--release`, setup +7.9 ps at SS, hold +7.3 ps at
-FF) and ran again the stages that the two later mends touch: the top's SDC bounds `scan_en` into the APB slave's
-`pclk` clock gates by the rest of the shift period in the shift mode, and the top's post-route stage takes the
-round's hold buffers off `rp1_cpl_ready` and `rp5_cpl_ready` and gives `rp3_cpl_ready`'s its SLVT flavor (design
-plan, Root-port hold at the top). The top then gave SIGNOFF PASS under `--release` (30 checks passed: setup +13.7 ps at SS, hold +2.9 ps at FF, shift-mode setup +277.5 ps at SS, IR drop 1.10%, 0 DRC, 0 routing violations); flat timing passed in both modes at SS and FF
-in all eight instances (setup +4.2 ps at SS, hold +1.1 ps at FF), with the budget record of the one rebudget. The
-macro path check fails: its estimate of setup into the SRAMs at SS, with the kit's spread in place of the SDC's
-10%, is -6.4 ps (see "Open items"). No `make signoff` has run from a clean clone of the current commit; run 049's
-inputs are the same in effect (the new SDC bound applies only in the shift mode, on a scan-inserted netlist). Every
-figure in the tables below is run 049's or, for the partition, run 047's where its row says so, or release 1.0's
-(run 045) where its row names that run.
+**Status: both levels give SIGNOFF PASS under `--release` (the partition in run 047, the top in run 049) and flat
+timing passes; the macro path check fails.** Run 049 (`runs/049_signoff_stages.rst`) took run 047's build of the
+changes since release 1.0 (`runs/047_signoff_run.rst`: partition SIGNOFF PASS under `--release`, setup +7.9 ps at SS,
+hold +7.3 ps at FF) and ran again the stages that the two later mends touch: the top's SDC bounds `scan_en` into the
+APB slave's `pclk` clock gates by the rest of the shift period in the shift mode, and the top's post-route stage
+takes the round's hold buffers off `rp1_cpl_ready` and `rp5_cpl_ready` and gives `rp3_cpl_ready`'s its SLVT flavor
+(design plan, Root-port hold at the top). The top then gave SIGNOFF PASS under `--release` (30 checks passed: setup
++13.7 ps at SS, hold +2.9 ps at FF, shift-mode setup +277.5 ps at SS, IR drop 1.10%, 0 DRC, 0 routing violations);
+flat timing passed in both modes at SS and FF in all eight instances (setup +4.2 ps at SS, hold +1.1 ps at FF), with
+the budget record of the one rebudget. The macro path check fails: its estimate of setup into the SRAMs at SS, with
+the kit's spread in place of the SDC's 10%, is -6.4 ps (see "Open items"). No `make signoff` has run from a clean
+clone of the current commit; run 049's inputs are the same in effect (the new SDC bound applies only in the shift
+mode, on a scan-inserted netlist). Every figure in the tables below is run 049's or, for the partition, run 047's
+where its row says so, or release 1.0's (run 045) where its row names that run.
 
 ## Changes since release 1.0
 
