@@ -172,8 +172,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the benches, line and branch coverage and mutants of both levels under `signoff`, takes the partition
 through global placement and synthesizes the top, runs `signoff run --early` on both, and runs the floorplan,
 scan-shift and four-state reset checks, and the top post-route stage's report reader on stand-in reports
-(`make top-eco-open-check`). On clean checkouts of commits cc2b5fd and 6af594e it passed in 22 and 23 minutes
-(1,309 s and 1,371 s) with an empty HOME and nothing else running (23 minutes for 3e07f1f beside the end of run 044's step 2). CI's partition synthesis
+(`make top-eco-open-check`). On clean checkouts of commits cc2b5fd, 6af594e and ba62e59 it passed in 22, 23 and
+19 minutes (1,309 s, 1,371 s and 1,143 s) with an empty HOME and nothing else running (23 minutes for 3e07f1f beside the end of run 044's step 2). CI's partition synthesis
 takes up to 16.6 GB and the top's coverage and mutants two Yosys processes of 13 GB each, and a detailed router of
 either level's ECO round about 18 GB, so CI and any sign-off of the top must not run beside the detailed routers of
 `make signoff` (runs 044 and 046 lost routers to the kernel's out-of-memory killer that way).
